@@ -318,9 +318,9 @@ def case_workload():
             data = bytes(rng.choice(alphabet) for _ in range(4096))
             tokens = [(make_token(LITERALS, 4096, chunk=number), True)]
             info, _ = code_chunk(data, deque(tokens), number, 0)
-            if 4084 <= info.full_coded_size <= 4092:
+            if 4084 <= info.full_coded_size <= 4090:
                 break
-        case.add(data, tokens, number == LANES - 1)
+        case.add(data, tokens, True)
     result = case.run()
     for info in result.chunks:
         check(not info.stored and 4084 <= info.coded_size <= 4092, "workload chunk not coded")

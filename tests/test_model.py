@@ -229,7 +229,7 @@ def test_reps_revisions(cases, results):
 
 def test_workload_codes_every_literal(cases, results):
     case, result = cases["workload"], results["workload"]
-    assert len(case.chunks) == gen_cases.LANES == len(result.streams) * gen_cases.LANES
+    assert len(case.chunks) == gen_cases.LANES == len(result.streams)
     for (data, _), tokens, info in zip(case.chunks, case.tokens, result.chunks):
         assert len(data) == 4096 and len(set(data)) <= 210
         assert tokens == [(tokens[0][0], True)] and tokens[0][0] & 0xFFFF == 0xFFF0
