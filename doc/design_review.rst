@@ -1,0 +1,117 @@
+========================
+Ardara-LZE design review
+========================
+
+The plan was checked before design work by working concrete cases through it, and the faults that could be
+shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
+way (R1 to R3). Tests are named by their testbench run (``+test=NAME``), and layout checks by the run records
+that hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The properties byte 0x5D means lc = 3. The decoder then keeps eight literal contexts while the lanes code
+       one, so every stream with a 0xE0 or 0xC0 chunk fails to decode.
+     - high
+     - The properties byte is (pb x 5 + lp) x 9 + lc = 0x5A.
+     - streams (one stream that starts coded with 0xE0, one that starts stored with 0x01 and then codes with
+       0xC0). Every model stream is decoded as raw LZMA2.
+   * - DR2
+     - A length-two match at distance 4,096 costs 16 decisions and 6 direct bits for two bytes. A legal chunk of
+       them needs 76,000 to 82,000 cycles, over the 74,400-cycle limit.
+     - high
+     - A length-two match must have a distance of at most 128, or the chunk is bad. A literal is then the most
+       expensive byte.
+     - basic (length-two matches up to distance 128), bad (one at distance 129, sent stored and counted)
+   * - DR3
+     - Random bytes pass the store limit near byte 4,026 and the lane stops about 1,240 cycles early, so the
+       throughput run never measured the budgeted case.
+     - medium
+     - The workload sends all-literal chunks from a reduced alphabet that code to just under the store limit.
+     - workload (every lane codes all 4,096 literals and sends a coded chunk, FIGURE lane_chunk_cycles)
+   * - DR4
+     - A chunk coded to 4,094 bytes costs 4,099 bytes as 0xA0 and 4,100 as 0xE0, against 4,099 stored, yet was
+       sent coded.
+     - medium
+     - Store unless the coded size plus its header (5 or 6 bytes) is below the raw size plus 3. The lane stops
+       once its coded size cannot come under the raw size minus 2.
+     - stored (coded sizes of raw minus 1, 2, 3 and 4, with and without the properties byte)
+   * - DR5
+     - A match finder that sends raw beats in step with tokens fills the lane's token queue, stalls, and the raw
+       load never completes.
+     - medium
+     - The raw stream never waits for tokens, and the interface says so.
+     - tokens_first
+   * - DR6
+     - Twelve SRAMs (200.6 um) and four 19 um logic columns make a 276.6 um tier before any writer channel, in a
+       275 um core. Widening the outline drops utilization to about 38%.
+     - high
+     - Column widths come from the outline (13 um logic columns, 11 um writer channels), with the local
+       densities stated.
+     - Trial placement at LANES = 8 in the 57% outline, with each region's density (run records)
+   * - DR7
+     - A core reset alone at beat 100 of chunk 5 makes the rest of that chunk chunk 0. Tokens then reach lanes
+       that hold another chunk's bytes, every check passes and the output decodes to wrong data.
+     - high
+     - The match finder and the DMA engine share core_rst_n. Tokens carry the chunk number (16 bits since R2),
+       and a mismatch makes the chunk bad.
+     - core_reset, bad (tokens with a wrong chunk number)
+   * - DR8
+     - A ready that promised two free slots is overrun by a match finder that registers it (three tokens in
+       flight). tok_tready then falls for every lane, and a lane waiting for the packer can block the tokens of
+       the chunk that the packer waits for.
+     - high
+     - The credit counts tokens in the ingress pipeline, tok_lane_ready means at least four free slots of
+       eight, and a violation back-pressures and sets a sticky error.
+     - backpressure (registered match finder at full rate, tok_tready never falls), overrun (rule broken, error
+       seen)
+   * - DR9
+     - With synchronous reset only, flops behind a closed clock gate miss a core reset. An idle packer keeps its
+       stream flags and the first chunk after reset goes out as 0xA0. The control synchronizers show reset
+       values to a chunk accepted in the first cycle after reset.
+     - high
+     - The synchronized reset opens every clock gate, and no port accepts a transfer until the synchronizers
+       have refilled.
+     - core_reset (reset with the packer and some lanes idle, then a transfer in the first cycle the ports
+       allow), and the four-state simulation with no unknown control output after reset
+   * - DR10
+     - RAM clock pins on the tool's leaf trees arrive 110 to 160 ps before the flops, against a 60 ps skew
+       limit, and RVT clock cells put the farthest flops near 450 ps, over the 380 ps limit.
+     - high
+     - LVT clock cells, one gating level, RAM clock pins hung on leaf-depth branches after tree synthesis, and
+       an insertion budget per stage.
+     - Clock tree report of the trial layout at SS, over flops and RAM clock pins (run records)
+   * - DR11
+     - At the estimate the sizing rule picks nine lanes, which gives 27 SRAMs against 24 and a lane without a
+       pair.
+     - medium
+     - LANES minimizes the sum of the relative errors in placed instances and in SRAM count.
+     - First-synthesis record with N and the figure for each candidate (run records)
+   * - R1
+     - A ring frame cut by the end of ring_rst_n was parsed from its middle, so a data byte could be taken as a
+       command and write a register.
+     - high
+     - Frames are unbroken runs of valid bytes separated by an idle cycle. After reset the node ignores its
+       input until it has sampled ring_in_valid low.
+     - ring_reset (a ring write started in the first cycle after the ring reset ends)
+   * - R2
+     - A misplaced tok_tlast shifted a lane's tokens for good, and with a 4-bit chunk number a second one could
+       realign the lane onto the wrong chunk's bytes and corrupt data silently.
+     - high
+     - The chunk number is 16 bits. Older tokens are discarded, and a newer token ends the current chunk as bad
+       and stays queued.
+     - bad (a chunk with an early tok_tlast, whose later chunks in the same lane must go out coded)
+   * - R3
+     - A core reset changed the snapshot handshake's held data while ring_clk was capturing it, so a read could
+       return a mix of two snapshots.
+     - medium
+     - The held-data registers are not reset by core reset, and after a core reset the request stays low for
+       32 core cycles, more than four ring_clk periods.
+     - core_reset (a core reset during ring traffic, followed by a snapshot check)

@@ -1,0 +1,663 @@
+=================
+Ardara-LZE design
+=================
+
+Ardara-LZE is built around one fact: an LZMA range coder can only code a decision once the previous one has
+updated the range, so a lane is a two-cycle loop and throughput comes from running eight lanes side by side.
+The ingress on the west side writes each chunk into a free lane, each lane codes its chunk on its own, and the
+packer on the east side collects the finished chunks in arrival order and writes the LZMA2 stream. Everything
+but the register ring node runs on core_clk at 952 ps. The ports, the token rules and the output format are
+specified in the interface document. This document covers how the block is built and placed, and derives its
+main sizes and margins.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``lze_ingress``
+     - 1
+     - West port registers, lane rotation, raw load bus to the lanes, token routing by tok_tdest, token credits
+       and tok_lane_ready, STORE_ALL per chunk
+   * - ``lze_lane``
+     - LANES
+     - One chunk at a time: token queue, token checks, sequencer, probability store, range coder, byte writer,
+       pack port and lane control
+   * - ``lze_seq``
+     - per lane
+     - Turns tokens into decisions (row, field, bit) and direct bits, keeps state, rep distances and position
+   * - ``lze_prob``
+     - per lane
+     - 2,614 probabilities of 11 bits in the probability RAM, reset to 1,024, update shift 5
+   * - ``lze_rc``
+     - per lane
+     - Range coder: 32-bit range, 33-bit low, stages M and S, shift events, flush of five shifts
+   * - ``lze_bytes``
+     - per lane
+     - Cache and pending 0xFF run, 16-byte words into the coded RAM, coded size
+   * - ``lze_packer``
+     - 1
+     - Chunk headers, store decision, payload reads through the lanes' pack ports, byte packing, end marker, east
+       port
+   * - ``lze_ring``
+     - 1
+     - Ring node on ring_clk, registers, snapshot and control crossings
+   * - ``lze_ram``, ``lze_clock_gate``, ``lze_sync``, ``lze_reset_sync``
+     - many
+     - Wrappers for the SRAM, the clock gate cell, the two-flop synchronizer and the reset synchronizer
+
+Smaller modules (token queue, token check, skid buffer, pipeline register, snapshot, status counters) are
+modules of their own inside these units.
+
+A chunk's life
+==============
+
+A lane owns three single-port 256 x 128 SRAMs. Each RAM has one use at a time, and the uses follow each other
+over the chunk's life, so no RAM ever needs arbitration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - RAM
+     - Load
+     - Coding
+     - Packing
+   * - raw
+     - written by the ingress, one row per beat
+     - read by the sequencer for literals and match bytes
+     - read by the packer for a stored chunk
+   * - probability
+     - rows 0 to 237 written with 1,024 in every field
+     - read and written on alternate cycles
+     - idle
+   * - coded
+     - idle
+     - written by the byte writer, one row per 16 coded bytes
+     - read by the packer for a coded chunk
+
+The load takes one cycle per beat (up to 256) and the probability reset 238 cycles alongside it. Coding starts
+once both are done and the lane has its first token. The lane finishes when it consumes tok_tlast (or a newer
+chunk's token ends the chunk bad), flushes the coder, writes the last partial word and raises pack_ready with
+the chunk's sizes and flags. The packer then reads the coded or raw rows through the lane's pack port, one row
+per cycle, with the data back three cycles after the read at the lane. When it has taken the last byte it pulses
+pack_release, and the lane is free for the chunk LANES later.
+
+The kit's SRAM model drives X on rd_out after a cycle without ce_in, so each unit uses rd_out only in the cycle
+after its read. The probability store always writes whole rows and never relies on the model's OR of a write
+into the old word.
+
+Lane pipeline
+=============
+
+A decision n takes four cycles in flight and starts every two cycles. The probability RAM alternates a read
+cycle and a write cycle. The range coder has two single-cycle stages, M (bound) and S (range and low), so the
+range recurrence passes exactly two registers per decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Cycle
+     - Probability RAM
+     - Stage M
+     - Stage S
+   * - 2n
+     - read: row of decision n
+     - bound of n-1
+     -
+   * - 2n+1
+     - write: field of n cut out and registered as p, row updated and written back
+     -
+     - range and low of n-1
+   * - 2n+2
+     - read: row of n+1
+     - bound = (range >> 11) x p of n
+     -
+   * - 2n+3
+     - write: row of n+1, p of n+1
+     -
+     - range and low of n, normalization
+   * - 2n+4
+     - read: row of n+2
+     - bound of n+1
+     -
+
+The read of decision n+1 comes after the write of decision n, so it sees the updated value when both use the
+same row, and no bypass is needed. Stage M multiplies the 21-bit range >> 11 by the 11-bit p and registers the
+bound. Stage S takes range - bound or bound, adds bound to low for a one, and normalizes by one byte when the
+top byte of range is zero. One shift always restores range above 2^24, because bound and range - bound both
+stay at or above 2^18 with probabilities between 31 and 2,017. A direct bit takes the same two-cycle slot with no
+RAM access, and stage S uses range >> 1 in place of the bound. No multicycle path is needed anywhere.
+
+Every normalization is a shift event to the byte writer, which keeps the cache byte and the count of pending
+0xFF bytes as in the LZMA SDK encoder. It resolves a carry into the cached byte and the pending run, packs bytes
+into 16-byte words and writes a coded RAM row per word. The coded size is the number of shifts, the flush of five
+included. The stop rule (shifts + 5 reaching S - 2) is checked on every shift before the flush, and a stopped
+lane goes on checking tokens without coding.
+
+Sequencer
+=========
+
+Every coded bit is known from the token and the raw bytes, so the sequencer can run ahead of the coder. It pops a
+token, checks it against the token rules, updates state, position and rep distances, and sends the token's
+decisions and direct bits one per cycle into a decision queue. Each entry holds the probability index split into
+row (index / 11) and field (index % 11), the bit and a direct-bit flag. The sequencer only adds entries while the
+queue and its split registers hold fewer than four entries. The coder takes one entry every two cycles, so the
+queue is normally full and hides the few cycles that the sequencer spends at a token boundary.
+
+A literal fetcher reads the raw RAM ahead of the sequencer. It delivers each literal's byte and, after a match
+(state 7 or more), the match byte at p - rep0 - 1, so literals never wait. With the length-two match limited to
+distance 128, no token costs more slots per byte than a literal (nine). A length-two match at distance 128,
+for example, needs 17 decisions for its two bytes. The sequencer must keep sending across token and
+literal boundaries with no bubble, because the throughput margin below has no room for one.
+
+A chunk that is stopped, marked STORE_ALL or bad sends no decisions. The token checks go on at one token per cycle
+until tok_tlast, or a drain without checks after a violation.
+
+Probability layout
+==================
+
+The layout is the classic one of the LZMA decoder with lc = 0, lp = 0 and pb = 2, 2,614 entries in all. Entry i
+is in row i / 11, field i % 11, and field f occupies bits 11f+10 to 11f of the row. Bits 127:121 are written 0.
+Rows 0 to 237 are used, and row 237 holds entries 2,607 to 2,613 in fields 0 to 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Group
+     - Base
+     - Index inside the group
+   * - IsMatch
+     - 0
+     - state x 16 + posState
+   * - IsRep
+     - 192
+     - state
+   * - IsRepG0
+     - 204
+     - state
+   * - IsRepG1
+     - 216
+     - state
+   * - IsRepG2
+     - 228
+     - state
+   * - IsRep0Long
+     - 240
+     - state x 16 + posState
+   * - PosSlot
+     - 432
+     - lenState x 64 + tree index 1 to 63
+   * - SpecPos
+     - 688
+     - slot base - slot - 1 + tree index
+   * - Align
+     - 802
+     - tree index 1 to 15
+   * - LenCoder
+     - 818
+     - choice 0, choice2 1, low 2 + posState x 8 + t, mid 130 + posState x 8 + t, high 258 + t
+   * - RepLenCoder
+     - 1,332
+     - as LenCoder
+   * - Literal
+     - 1,846
+     - 1 to 0x2FF
+
+Ingress, packer and the buses
+=============================
+
+The ingress registers both west streams in skid buffers, hands each chunk's beats to its lane on a broadcast
+load bus with a one-hot valid, and routes tokens by tok_tdest on a broadcast token bus. It counts eight credits
+per lane, takes one when it sends a token to the lane and gets it back from the lane's token_pop, and drives
+tok_lane_ready from the next credit value.
+
+The packer keeps the arrival order of chunks, waits for the next lane's pack_ready, decides coded or stored,
+writes the header and reads the payload rows through the pack port. It shifts the bytes into 16-byte beats, adds
+the end marker after a chunk with raw_tuser and drives the east port through a skid buffer, so that out_tready
+goes straight into a flop. It reads one lane at a time and relies on pack_data_valid, not on a fixed latency.
+
+The load and token buses leave the ingress at the west end of the channel, and the pack buses return to the
+packer at the east end. Each of them is registered at least every 150 um, so lanes far from the ingress or the
+packer see one more register stage than near ones. A lane drives an all-zero pack_data when it is not
+answering a read, so the pack buses are combined by OR before the packer's input register.
+
+Register ring node and crossings
+================================
+
+The ring node sits in the ring_clk domain. It forwards every byte one cycle later, executes frames addressed to
+it and holds CONTROL. Status reaches it through a snapshot. These signals cross between the domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Signal
+     - Direction
+     - Crossing
+   * - STORE_ALL, CLEAR_ERRORS
+     - ring to core
+     - Two-flop synchronizer per bit. Each is used as a level, and STORE_ALL is sampled once per chunk
+   * - CORE_READY
+     - core to ring
+     - Two-flop synchronizer
+   * - snapshot request
+     - core to ring
+     - Two-flop synchronizer
+   * - snapshot acknowledge
+     - ring to core
+     - Two-flop synchronizer
+   * - snapshot data (86 bits)
+     - core to ring
+     - Held registers, stable while the request is high, sampled two ring_clk edges after the request is seen
+
+The held registers have no reset, because a core reset in the middle of a handshake must not change the data
+that the ring side may be sampling. After a core reset the core keeps the request low and the held data
+unchanged for 32 core cycles (30.5 ns, more than four ring_clk periods) and until it sees the acknowledge low.
+The ring side may see a request that the reset has already dropped for up to about three ring_clk edges, so
+four periods cover it. Every crossing is constrained with set_max_delay of one core period with clock latency
+ignored, and has no hold check.
+
+Clocks
+======
+
+core_clk enters at the south-west corner and the tree is our own. A buffered trunk runs up the westmost logic
+column to the channel, a spine runs east along the channel with a tap for each lane pair, and the tool's leaf
+trees hang below each lane's clock gate. Trunk and spine use a non-default rule of double width and spacing.
+The tree uses LVT cells, and SLVT only where a stage needs it, counted in the 25% cap. The RAM clock pins are
+taken off before tree synthesis and hung on leaf-depth branches of their lane's tree afterwards, so that RAMs
+and flops get their clock at the same time. The insertion budget at SS is as follows (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Budget (ps)
+   * - Port, root buffer and trunk up the west side to the channel (about 90 um)
+     - 100
+   * - Spine along the channel to the farthest lane pair tap (about 200 um)
+     - 90
+   * - Tap into the lane column
+     - 60
+   * - Clock gate
+     - 35
+   * - Leaf levels
+     - 85
+   * - Total, against the 380 ps limit
+     - 370
+
+The skew limit is 60 ps over flops and RAM clock pins. ring_clk enters on the south edge below the ring node and
+feeds its small tree of about 150 flops (estimate). It has no insertion target, and its port budgets count from
+the mean clock arrival, so its insertion does not enter them.
+
+Clock gating
+------------
+
+There is one ICG cell (ICGx1_ASAP7_75t_R) per lane and one for the packer, and no clock path passes more than
+one gate. Synthesis infers no further gates. A lane's gate is enabled while the lane holds a chunk, while a load
+beat, a token or a pop is under way and while its token queue is not empty. Every gate is also opened by the
+synchronized reset, because every register resets synchronously and would otherwise miss a reset behind a
+closed gate. The SE pin is driven by scan_en.
+
+Resets
+======
+
+Each reset pin goes through its own two-flop synchronizer (``lze_reset_sync``) to an active-high synchronous
+reset, and no flop has an asynchronous reset. After the core reset ends the ports stay closed for three more
+cycles while the control synchronizers refill, so that the first chunk never sees their reset values. The ring
+node waits for an idle input cycle after its reset. The exact cycles are given in the interface document's
+Resets section.
+
+Scan
+====
+
+Full scan uses the kit's mux-D flops (SDFH, QN output only, no asynchronous reset), swapped in after the
+floorplan and stitched by location after global placement. There are 16 chains. Chains 0 to 14 hold the
+core_clk flops, about 12,500 (estimate) or about 840 per chain, and chain 15 holds the ring_clk flops alone, so
+no chain crosses between the clocks. No chain ends on the first stage of a synchronizer. In shift mode scan_mode
+makes each reset synchronizer pass its pin straight through, and scan_en opens every clock gate. scan_en gets a
+buffer tree of its own.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization counts standard-cell area, taps included, over the core area outside the SRAMs at the start of
+placement. The base is placed at 57%, and the drop must fit the same outline at about 62%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells and taps, base (estimate)
+     - 9,500 um2
+   * - Core outside the SRAMs at 57%
+     - 16,670 um2
+   * - 24 SRAMs of 16.72 x 84 um
+     - 33,710 um2
+   * - Core area
+     - 50,380 um2
+   * - Core at 3:2 (width to height)
+     - 275 x 183.3 um
+   * - Drop, about 8% more cells (estimate)
+     - 10,260 um2, 61.6%
+   * - Measured base and drop utilization
+     - measured: see the run records
+
+The outline is fixed at RTL freeze from the measured base area.
+
+Tiers and columns
+-----------------
+
+Lanes 0 to 3 stand along the north core edge and lanes 4 to 7 along the south core edge, with lane 4 below lane
+0. Each tier is one SRAM high (84 um), and the central channel between them is the remaining 15.3 um. Within a
+tier the lanes form mirrored pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7).
+
+.. code-block:: text
+
+   north  | P0 |L0| R0 | C0 |W| C1 | R1 |L1| P1 | P2 |L2| R2 | C2 |W| C3 | R3 |L3| P3 |
+   channel| ingress    token queues, ring node, bus registers, clock spine     packer |
+   south  | P4 |L4| R4 | C4 |W| C5 | R5 |L5| P5 | P6 |L6| R6 | C6 |W| C7 | R7 |L7| P7 |
+
+   P probability RAM, L logic column, R raw RAM, C coded RAM, W writer channel of the pair
+
+A tier's twelve SRAMs take 12 x 16.72 = 200.64 um of the 275 um, which leaves 74.36 um for four logic columns
+and two writer channels. We take 13 um for a logic column and 11 um for a writer channel, which uses 74 um and
+leaves 0.36 um at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Column (west pair of a tier)
+     - Width (um)
+     - x from the west core edge (um)
+   * - probability RAM, lane 0
+     - 16.72
+     - 0 to 16.72
+   * - logic, lane 0
+     - 13
+     - 16.72 to 29.72
+   * - raw RAM, lane 0
+     - 16.72
+     - 29.72 to 46.44
+   * - coded RAM, lane 0
+     - 16.72
+     - 46.44 to 63.16
+   * - writer channel, lanes 0 and 1
+     - 11
+     - 63.16 to 74.16
+   * - coded RAM, lane 1
+     - 16.72
+     - 74.16 to 90.88
+   * - raw RAM, lane 1
+     - 16.72
+     - 90.88 to 107.60
+   * - logic, lane 1
+     - 13
+     - 107.60 to 120.60
+   * - probability RAM, lane 1
+     - 16.72
+     - 120.60 to 137.32
+
+The east pair repeats this from 137.32 um. Each lane has 13 x 84 um of logic column and half a writer channel,
+about 1,550 um2 beside its RAMs. The logic column holds the sequencer, probability store and range coder, and
+the writer channel holds the byte writers and pack ports of the pair. The SRAM keep-outs come out of these
+columns.
+
+The fakeram_256x128 macro has all its pins on one long edge, with the clock pin at one end. Each macro is
+mirrored so that its pin edge faces its lane's logic column (probability and raw RAMs) or the writer channel
+(coded RAM), and so that its clock pin is at the channel end. The write and pack buses cross the RAMs on M5 to
+M7, because an SRAM blocks only M1 to M4.
+
+Channel and densities
+---------------------
+
+The channel holds the ingress at its west end, the packer at its east end, the ring node west of the centre,
+the lanes' token queues beside their columns, the load, token and pack bus registers and the clock spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 30 18
+
+   * - Region
+     - Area (um2)
+     - Cells (um2, estimate)
+     - Density (estimate)
+   * - Lane share of logic column and writer channel, each
+     - 1,554
+     - 840 (lane less its token queue)
+     - 54%, drop 60%
+   * - Central channel
+     - 4,210
+     - 2,160 (ingress 250, packer 600, ring node 200, token queues 8 x 120, bus registers 150)
+     - 51%
+   * - Core outside the SRAMs
+     - 16,640
+     - 8,880, and with taps and repair buffers about 9,500
+     - 57%
+   * - Measured region densities
+     - 
+     - measured: see the run records
+     - 
+
+The lane and channel figures are before taps and repair buffers, which bring the whole to 57%.
+
+Pins
+----
+
+The west pins (raw and token streams, 227 at LANES = 8) and the east pins (output stream, 147) are centred on the
+channel and spread over about 40 um. They use M4 and M6, with M6 only where a pin lies beside an SRAM, because
+the SRAM blocks M4. The south pins sit west of the centre on M5 and M7: core_clk at the west corner below lane
+4's logic column (about 20 um from the corner), then the resets, ring_clk, the ring ports below the ring node,
+and the 34 scan pins. Supply pins are the M9 straps.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along the standard-cell rows, M5 and M6 straps, and M8 and M9 straps, with the
+block's supply pins on M9. M7 carries signals only, apart from vias. The M5 straps run over the SRAMs and drop
+vias on their M4 supply pins, which are VDD and VSS bars across the macro, each net every 0.768 um. The plan values are
+M5 straps 0.12 um wide on a 2.16 um pitch, M6 0.288 um on 4.32 um, and M8 and M9 0.48 um on 10.8 um, and the
+grid script holds the final ones.
+
+IR drop is judged with 4 mW on every SRAM, at most 3% per rail, which is 18.9 mV at 0.63 V. The SRAMs draw
+24 x 4 mW = 96 mW, and we take about 50 mW for the logic (estimate, until the workload run gives the activity),
+so about 230 mA flows in each rail, near 4.7 uA/um2 over the whole core. Over an SRAM that density is almost the
+same as over the logic (6.3 mA in 1,404 um2). The drop below, with the supply fed on every M9 strap, is an
+estimate from the layer resistances of the kit's RC table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the path
+     - Drop per rail (mV, estimate)
+   * - M1 and M2 rails between M5 straps
+     - 0.05
+   * - Via stacks M2 to M5
+     - 0.3
+   * - M5 straps between M6 straps
+     - 0.1
+   * - M6 straps between M8 straps
+     - 0.4
+   * - M8 straps between M9 straps
+     - 0.6
+   * - Via stacks M5 to M9
+     - 0.3
+   * - Total, against 18.9 mV
+     - about 2 (0.3%)
+   * - Static IR drop of the routed block
+     - measured: see the run records
+
+The margin is large on purpose. The SRAM's abstract says nothing of how its current is spread, and the parent's
+drop adds to the block's.
+
+Sizes and margins
+=================
+
+Timing at SS
+------------
+
+The clock period is 952 ps with 30 ps setup uncertainty, a 5% derate on cells and nets and 10% on the SRAM.
+Slack is 952 - 30 - derated delay. The path estimates include clock-to-output and setup, and the clock derate on
+the non-common part of the tree (about 85 ps inside a lane) costs about 9 ps more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - Path
+     - Estimate (ps)
+     - Derated (ps)
+     - Slack (ps, estimate)
+   * - Range register through the multiplier to the bound register
+     - 450
+     - 473
+     - 449
+   * - Bound and range through subtract, select and shift to the range register
+     - 330
+     - 347
+     - 575
+   * - Probability RAM output (218) through field select, update and merge to the RAM input
+     - 520
+     - 557
+     - 365
+   * - Pack bus segment of at most 150 um
+     - 350
+     - 368
+     - 554
+   * - Worst setup and hold slack of the routed block
+     - 
+     - 
+     - measured: see the run records
+
+The ports count from the mean clock arrival at their registers, which leaves the following for the path inside
+the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - External delay (ps)
+     - Left inside (ps)
+   * - raw\_ and tok\_, both ways
+     - 380
+     - 542
+   * - out\_, both ways
+     - 475
+     - 447
+   * - ring_in\_ and ring_out\_
+     - 2,250
+     - 2,720
+   * - Every port in shift
+     - 2,000
+     - 7,970
+
+Throughput
+----------
+
+The workload chunk is 4,096 literals coded to about 4,090 bytes, as its own stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Part
+     - Cycles
+   * - Coding, 4,096 x 9 decisions x 2 cycles
+     - 73,728
+   * - Raw load, 256 beats (probability reset alongside)
+     - 256
+   * - Token start and the four-cycle decision pipeline
+     - about 12 (estimate)
+   * - Flush of five shifts
+     - about 10 (estimate)
+   * - Last coded word and pack_ready
+     - about 4 (estimate)
+   * - Packer start and pack read latency
+     - about 8 (estimate)
+   * - Output, 4,097 bytes with header and end marker
+     - 257
+   * - Wait behind earlier lanes' output, last lane
+     - about 50 (estimate)
+   * - Total, against the limit of 74,400
+     - about 74,325 (estimate)
+   * - lane_chunk_cycles of the workload run
+     - measured: see the run records
+
+Lanes start 256 cycles apart and each spends about 265 cycles in the packer, so the wait grows by a few cycles
+per lane and is largest for the last one.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells (estimate)
+     - Area (um2, estimate)
+   * - Lane, each
+     - 6,700
+     - 960
+   * - Ingress
+     - 1,500
+     - 250
+   * - Packer
+     - 4,000
+     - 600
+   * - Ring node and crossings
+     - 1,500
+     - 200
+   * - Total at LANES = 8
+     - 60,600
+     - 8,750
+   * - Placed instances after buffering, tree and repair
+     - about 76,000
+     - 
+   * - Placed instances of the base
+     - measured: see the run records
+     - 
+
+After the first synthesis LANES is set to the value from 4 to 9 that minimizes ``|N / 80000 - 1| +
+|3 * LANES / 24 - 1|``, with N the placed instance count after placement and repair, scan included. At the
+estimate this keeps LANES = 8: nine lanes would come 4% nearer in instances but 12.5% off in SRAMs.
+
+Revisions
+=========
+
+Two revisions are built from the same scripts in the same outline, with the same pins and the same clock entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Revision
+     - REVISION
+     - Content
+   * - base
+     - 1
+     - Literal, match, short-rep and rep0 tokens. rep1 to rep3 make a chunk bad
+   * - drop
+     - 2
+     - Adds rep1 to rep3: three more rep distances per lane, their rotation and the IsRepG1 and IsRepG2
+       decisions. About 8% more logic, no new pins or SRAMs
+
+The probability layout already holds the IsRepG1 and IsRepG2 groups, so the RAM contents and the floorplan are
+the same for both. The drop raises the lane columns from about 54% to 60% and the whole from 57% to about 62%. A
+pin comparison between the two LEF views shows that no pin moved.
