@@ -16,11 +16,9 @@ module lze_lane
 
   input  logic         load_valid,
   input  logic [127:0] load_data,
-  input  logic         load_first,
   input  logic         load_last,
   input  logic [4:0]   load_bytes,
   input  logic         load_end_stream,
-  input  logic [1:0]   load_offset,
   input  logic         load_store_all,
   output logic         lane_free,
 
@@ -74,7 +72,6 @@ module lze_lane
   logic [7:0]  load_beat;
   logic        load_done;
   logic [12:0] chunk_size;
-  logic [1:0]  chunk_offset;
   logic        store_all;
   logic        end_stream;
   logic        stopped;
@@ -173,7 +170,6 @@ module lze_lane
     .clk              (lane_clk),
     .rst              (rst),
     .clear            (code_clear),
-    .offset           (chunk_offset),
     .command_push     (command_push),
     .command_kind     (command_kind),
     .command_count    (command_count),
@@ -282,7 +278,6 @@ module lze_lane
       load_beat <= '0;
       load_done <= 1'b0;
       chunk_size <= '0;
-      chunk_offset <= '0;
       store_all <= 1'b0;
       end_stream <= 1'b0;
       stopped <= 1'b0;
@@ -299,6 +294,7 @@ module lze_lane
         if (load_last) begin
           load_done <= 1'b1;
           chunk_size <= {load_beat, 4'd0} + {8'd0, load_bytes};
+          end_stream <= load_end_stream;
         end
       end
 
@@ -315,7 +311,6 @@ module lze_lane
             load_beat <= 8'd1;
             load_done <= load_last;
             chunk_size <= {8'd0, load_bytes};
-            chunk_offset <= load_offset;
             store_all <= load_store_all;
             end_stream <= load_end_stream;
             stopped <= 1'b0;

@@ -11,7 +11,6 @@ module lze_seq
   input  logic         clk,
   input  logic         rst,
   input  logic         clear,
-  input  logic [1:0]   offset,
 
   input  logic         command_push,
   input  logic [2:0]   command_kind,
@@ -370,7 +369,7 @@ module lze_seq
     if (rst | clear) begin
       step <= STEP_LOAD;
       lzma_state <= '0;
-      position_state <= offset;
+      position_state <= '0;
       kind <= '0;
       literals_left <= '0;
       length_symbol <= '0;
