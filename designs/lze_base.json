@@ -59,8 +59,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=workload",
+      "+test=basic",
+      "+test=stored",
+      "+test=bad",
+      "+test=overrun",
+      "+test=backpressure",
+      "+test=streams",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=tokens_first",
+      "+test=reps"
     ]
   },
   "spec": "doc/interface.rst",
