@@ -1,0 +1,29 @@
+# Flow settings by stage, read by every stage script
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set sram_master fakeram_256x128
+
+# Floorplan
+# Utilization counts cells and taps over the core outside the SRAMs, at the start of placement.
+set target_utilization 0.57
+set aspect_ratio 1.5
+# Core width and height in um once the outline is frozen; empty while it follows the synthesized area
+set frozen_core {}
+set core_margin 2.16
+# Halos keep the rows off the SRAM pin edges and off the channel side
+set sram_halo_x 0.5
+set sram_halo_y 0.54
+set writer_to_logic 0.846
+set tap_distance 25
+
+# Layers
+# Signals may use M1 to M7; the router starts at M2 because M1 holds the cell pins and rails.
+set signal_layers M2-M7
+
+# Placement
+set place_density 0.68
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}

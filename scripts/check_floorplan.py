@@ -1,0 +1,356 @@
+#!/usr/bin/env python3
+"""Holds a placed lze layout and the flow settings to the floorplan and scan targets."""
+import argparse
+import collections
+import re
+import sys
+
+CHAINS = 16
+RING_CHAIN = 15
+SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+STRAP_LAYERS = ("M5", "M6", "M8", "M9")
+SINGLE_INPUT = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)\w*_ASAP7")
+
+
+class Lef:
+    def __init__(self, paths):
+        self.size = {}
+        self.outputs = collections.defaultdict(set)
+        self.pins = collections.defaultdict(dict)
+        for path in paths:
+            macro = pin = None
+            with open(path) as handle:
+                for line in handle:
+                    words = line.split()
+                    if not words:
+                        continue
+                    if words[0] == "MACRO":
+                        macro, pin = words[1], None
+                    elif words[0] == "SIZE" and macro and pin is None:
+                        self.size[macro] = (float(words[1]), float(words[3]))
+                    elif words[0] == "PIN" and macro:
+                        pin = words[1]
+                    elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                        self.outputs[macro].add(pin)
+                    elif words[0] == "RECT" and pin and pin not in self.pins[macro]:
+                        self.pins[macro][pin] = tuple(float(word) for word in words[1:5])
+                    elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                        pin = None
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        self.die = [value / self.dbu for value in die]
+        self.rows = []
+        for x, y, orient, count, step in re.findall(
+                r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+            x, y = int(x) / self.dbu, int(y) / self.dbu
+            self.rows.append((x, y, x + int(count) * int(step) / self.dbu, y + 0.27))
+        self.components = {}
+        section = self.section(text, "COMPONENTS")
+        for name, master, rest in re.findall(r"- (\S+) (\S+)([^;]*);", section):
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+            if place:
+                self.components[name] = (master, int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu,
+                                         place.group(3))
+            else:
+                self.components[name] = (master, None, None, None)
+        self.pins = {}
+        for block in self.section(text, "PINS").split(";"):
+            name = re.search(r"- (\S+) \+ NET", block)
+            layer = re.search(r"\+ LAYER (\w+)", block)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
+            if name and layer and place:
+                self.pins[name.group(1)] = (layer.group(1), int(place.group(1)) / self.dbu,
+                                            int(place.group(2)) / self.dbu)
+        self.nets = {}
+        for block in self.section(text, "NETS").split(";"):
+            name = re.search(r"- (\S+)", block)
+            if name:
+                self.nets[name.group(1)] = (re.findall(r"\( (\S+) (\S+) \)", block),
+                                            re.findall(r"(?:ROUTED|NEW) (M\d+)", block))
+        self.special = []
+        for layer, width, points in re.findall(
+                r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE (?:STRIPE|FOLLOWPIN|RING) ((?:\( [-\d*]+ [-\d*]+ \) ?)+)",
+                self.section(text, "SPECIALNETS")):
+            coords = re.findall(r"\( ([-\d*]+) ([-\d*]+) \)", points)
+            if len(coords) == 2:
+                (x0, y0), (x1, y1) = coords
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                length = abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+                self.special.append((layer, length / self.dbu))
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^" + name + r" \d+ ;(.*?)^END " + name, text, re.M | re.S)
+        return match.group(1) if match else ""
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set (\w+) (.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def bbox(lef, master, x, y, orient):
+    width, height = lef.size[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF at the start of placement")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float, required=True, help="target in percent")
+    parser.add_argument("--sram", default="fakeram_256x128")
+    args = parser.parse_args()
+
+    faults = []
+    lef = Lef(args.lef)
+    settings = read_settings(args.settings)
+    layout = Def(args.placed)
+    start = Def(args.floorplan_def)
+    die_lx, die_ly, die_ux, die_uy = layout.die
+
+    # Settings
+    layers = re.fullmatch(r"M(\d)-M(\d)", settings.get("signal_layers", ""))
+    if not layers or int(layers.group(1)) < 1 or int(layers.group(2)) != 7:
+        faults.append(f"settings: signal layers are {settings.get('signal_layers')}, not a range in M1 to M7 up to M7")
+    if abs(100 * float(settings.get("target_utilization", 0)) - args.utilization) > 0.01:
+        faults.append(f"settings: target utilization {settings.get('target_utilization')} is not "
+                      f"{args.utilization / 100:.2f}")
+    halo_x = float(settings.get("sram_halo_x", 0))
+    halo_y = float(settings.get("sram_halo_y", 0))
+    if halo_x <= 0 or halo_y <= 0:
+        faults.append("settings: the SRAMs have no halo")
+
+    # Utilization at the start of placement, flops counted at their scan twins
+    core = (min(row[0] for row in start.rows), min(row[1] for row in start.rows),
+            max(row[2] for row in start.rows), max(row[3] for row in start.rows))
+    cell_area = sram_area = 0.0
+    for master, *_ in start.components.values():
+        if master == args.sram:
+            sram_area += lef.size[master][0] * lef.size[master][1]
+            continue
+        twin = re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master)
+        width, height = lef.size[twin]
+        cell_area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100 * cell_area / (core_area - sram_area)
+    if abs(utilization - args.utilization) > 1.0:
+        faults.append(f"utilization at the start of placement is {utilization:.2f}%, target {args.utilization}% "
+                      f"within a point")
+    ratio = (die_ux - die_lx) / (die_uy - die_ly)
+    if abs(ratio - 1.5) > 0.02:
+        faults.append(f"outline is {die_ux - die_lx:.2f} x {die_uy - die_ly:.2f} um, not 3:2")
+
+    # SRAMs: count, halos, orientation
+    srams = {name: (master, x, y, orient) for name, (master, x, y, orient) in layout.components.items()
+             if master == args.sram}
+    if len(srams) % 3 or not srams:
+        faults.append(f"{len(srams)} SRAMs is no whole number of lanes")
+    boxes = {name: bbox(lef, *value) for name, value in srams.items()}
+    centre_y = (die_ly + die_uy) / 2
+    north = [box for box in boxes.values() if (box[1] + box[3]) / 2 > centre_y]
+    south = [box for box in boxes.values() if (box[1] + box[3]) / 2 <= centre_y]
+    channel = (max(box[3] for box in south), min(box[1] for box in north)) if north and south else (0, 0)
+    if channel[1] - channel[0] < 5:
+        faults.append(f"channel between the tiers is {channel[1] - channel[0]:.2f} um")
+    halos = {name: (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for name, box in boxes.items()}
+    clock_pin = lef.pins[args.sram]["clk"]
+    sram_width, sram_height = lef.size[args.sram]
+    for name, (master, x, y, orient) in sorted(srams.items()):
+        box = boxes[name]
+        for other, other_box in boxes.items():
+            if other < name and overlap(box, other_box):
+                faults.append(f"SRAM {name} overlaps {other}")
+        pins_right = orient in ("FN", "S")
+        clock_top = (clock_pin[1] > sram_height / 2) == (orient in ("N", "FN"))
+        tier = "north" if (box[1] + box[3]) / 2 > centre_y else "south"
+        if clock_top == (tier == "north"):
+            faults.append(f"SRAM {name} ({orient}, {tier} tier) has its clock pin away from the channel")
+        edge = box[2] if pins_right else box[0]
+        side = [row for row in layout.rows if row[1] < box[3] and row[3] > box[1]
+                and (row[0] - edge < halo_x + 0.6 and row[0] >= edge if pins_right
+                     else edge - row[2] < halo_x + 0.6 and row[2] <= edge)]
+        covered = sum(row[3] - row[1] for row in side)
+        if covered < 0.5 * (box[3] - box[1]):
+            faults.append(f"SRAM {name} ({orient}) has its pins on the {'east' if pins_right else 'west'} "
+                          f"edge, which faces no logic column or writer channel")
+    for name, (master, x, y, orient) in layout.components.items():
+        if master == args.sram or master not in lef.size:
+            continue
+        if x is None:
+            faults.append(f"cell {name} is not placed")
+            continue
+        cell = bbox(lef, master, x, y, orient)
+        for sram, halo in halos.items():
+            if overlap(cell, halo):
+                faults.append(f"cell {name} lies in the halo of SRAM {sram}")
+                break
+
+    # Pins
+    centre_x = (die_lx + die_ux) / 2
+    channel_centre = (channel[0] + channel[1]) / 2
+    groups = collections.defaultdict(list)
+    for name, (layer, x, y) in layout.pins.items():
+        if name in ("VDD", "VSS"):
+            if layer != "M9":
+                faults.append(f"supply pin {name} is on {layer}, not M9")
+            continue
+        if layer not in SIGNAL_LAYERS:
+            faults.append(f"pin {name} is on {layer}, outside M1 to M7")
+        edge = ("west" if abs(x - die_lx) < 1 else "east" if abs(x - die_ux) < 1 else
+                "south" if abs(y - die_ly) < 1 else "north" if abs(y - die_uy) < 1 else "inside")
+        if re.match(r"(raw|tok)_", name):
+            groups["west stream"].append((name, edge, x, y, "west"))
+        elif name.startswith("out_"):
+            groups["east stream"].append((name, edge, x, y, "east"))
+        elif name == "core_clk":
+            if edge != "south" or x > die_lx + 0.1 * (die_ux - die_lx):
+                faults.append(f"core_clk at ({x:.2f}, {y:.2f}) is not at the south edge's west corner")
+        elif re.match(r"(ring_|scan_|core_rst_n)", name):
+            groups["south"].append((name, edge, x, y, "south"))
+            if x > centre_x:
+                faults.append(f"pin {name} at x {x:.2f} is not west of the centre ({centre_x:.2f})")
+        else:
+            faults.append(f"pin {name} has no edge in the port table")
+    for group, members in groups.items():
+        for name, edge, x, y, wanted in members:
+            if edge != wanted:
+                faults.append(f"pin {name} is on the {edge} edge, not {wanted}")
+        if group != "south":
+            middle = (min(member[3] for member in members) + max(member[3] for member in members)) / 2
+            if abs(middle - channel_centre) > 2:
+                faults.append(f"{group} pins are centred at y {middle:.2f}, the channel at {channel_centre:.2f}")
+
+    # Layers of the supply grid and of signal wires
+    for layer in STRAP_LAYERS:
+        if not any(wire[0] == layer and wire[1] > 20 for wire in layout.special):
+            faults.append(f"supply grid has no straps on {layer}")
+    if any(wire[0] == "M7" and wire[1] > 2 for wire in layout.special):
+        faults.append("supply grid has straps on M7")
+    for name, (connections, layers) in layout.nets.items():
+        high = sorted(set(layers) - set(SIGNAL_LAYERS))
+        if high:
+            faults.append(f"signal net {name} is routed on {high}")
+
+    # Scan chains
+    pin_net = {}
+    loads = collections.defaultdict(list)
+    driver = {}
+    port_net = {}
+    for net, (connections, _) in layout.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[pin] = net
+                loads[net].append(("PIN", pin))
+                continue
+            pin_net[(instance, pin)] = net
+            master = layout.components.get(instance, ("",))[0]
+            if pin in lef.outputs.get(master, ()):
+                driver[net] = (instance, pin)
+            else:
+                loads[net].append((instance, pin))
+    for port, net in port_net.items():
+        driver.setdefault(net, ("PIN", port))
+    registers = {name for name, value in layout.components.items() if value[0].startswith("SDFH")}
+
+    def source(net):
+        """The register or port behind a net, through buffers, inverters and clock gates."""
+        for _ in range(64):
+            instance, pin = driver.get(net, (None, None))
+            if instance is None or instance == "PIN":
+                return pin
+            if instance in registers:
+                return instance
+            master = layout.components[instance][0]
+            if SINGLE_INPUT.match(master):
+                net = pin_net.get((instance, "A"))
+            elif master.startswith("ICG"):
+                net = pin_net.get((instance, "CLK"))
+            else:
+                return instance
+        return None
+
+    domain = {name: source(pin_net.get((name, "CLK"))) for name in registers}
+    first_stage = set()
+    for name in registers:
+        origin = source(pin_net.get((name, "D")))
+        if origin in layout.pins or (origin in registers and domain[origin] != domain[name]):
+            first_stage.add(name)
+    seen = set()
+    for index in range(CHAINS):
+        net = port_net.get(f"scan_in[{index}]")
+        chain = []
+        ended = False
+        while net is not None and not ended:
+            frontier, nexts = [net], []
+            while frontier:
+                current = frontier.pop()
+                for instance, pin in loads.get(current, []):
+                    if instance == "PIN" and pin == f"scan_out[{index}]":
+                        ended = True
+                    elif instance in registers and pin == "SI":
+                        nexts.append(instance)
+                    elif instance != "PIN" and SINGLE_INPUT.match(layout.components[instance][0]):
+                        output = pin_net.get((instance, "Y"))
+                        if output:
+                            frontier.append(output)
+            if ended:
+                break
+            if len(nexts) != 1:
+                faults.append(f"chain {index} forks or breaks after {len(chain)} registers ({len(nexts)} next)")
+                break
+            register = nexts[0]
+            if register in seen:
+                faults.append(f"register {register} is on two chains")
+                break
+            seen.add(register)
+            chain.append(register)
+            net = pin_net.get((register, "QN"))
+        if not ended:
+            faults.append(f"chain {index} does not reach scan_out[{index}]")
+            continue
+        clocks = {domain[name] for name in chain}
+        wanted = {"ring_clk"} if index == RING_CHAIN else {"core_clk"}
+        if clocks != wanted:
+            faults.append(f"chain {index} holds registers of {sorted(map(str, clocks))}, not {sorted(wanted)}")
+        if chain and chain[-1] in first_stage:
+            faults.append(f"chain {index} ends on synchronizer stage {chain[-1]}")
+        print(f"check_floorplan: chain {index}: {len(chain)} registers")
+    missing = registers - seen
+    if missing:
+        faults.append(f"{len(missing)} registers are on no chain, e.g. {sorted(missing)[0]}")
+
+    print(f"check_floorplan: outline {die_ux - die_lx:.2f} x {die_uy - die_ly:.2f} um, "
+          f"utilization at start {utilization:.2f}%, {len(srams)} SRAMs, {len(layout.pins)} pins, "
+          f"{len(registers)} scan registers")
+    if faults:
+        for fault in faults[:40]:
+            print(f"check_floorplan: FAIL {fault}")
+        if len(faults) > 40:
+            print(f"check_floorplan: FAIL and {len(faults) - 40} more")
+        sys.exit(1)
+    print("check_floorplan: PASS")
+
+
+if __name__ == "__main__":
+    main()
