@@ -73,16 +73,20 @@ module lze_ingress #(
 
   logic        tok_valid;
   logic        tok_take;
+  logic        tok_stall;
   logic [63:0] tok_data;
   logic [3:0]  tok_dest;
   logic        tok_last;
+
+  // tok_tready falls behind a token that waits for credit, and not only once both entries are full
+  assign tok_stall = tok_valid & ~tok_take;
 
   lze_skid #(
     .WIDTH(69)
   ) u_tok_skid (
     .clk      (clk),
     .rst      (rst),
-    .open     (open),
+    .open     (open & ~tok_stall),
     .in_valid (tok_tvalid),
     .in_ready (tok_tready),
     .in_data  ({tok_tlast, tok_tdest, tok_tdata}),
@@ -220,8 +224,8 @@ module lze_ingress #(
         tok_lane_ready[i] <= open & (next_credit[i] >= 4'd4);
       end
       token_valid <= token_send;
-      stalled <= tok_valid & ~tok_take;
-      token_overrun <= tok_valid & ~tok_take & ~stalled;
+      stalled <= tok_stall;
+      token_overrun <= tok_stall & ~stalled;
       bad_dest <= tok_valid & dest_bad;
     end
   end

@@ -58,7 +58,10 @@ module lze_lane
   logic        queue_not_empty;
   logic        pack_busy;
 
-  assign gate_enable = rst | (state != LANE_IDLE) | queue_not_empty | token_pop | pack_busy | token_valid | load_valid;
+  // The gate stays open until lane_free is set, because reset clears it and an idle lane sets it only on a
+  // clock edge of its own.
+  assign gate_enable = rst | ~lane_free | (state != LANE_IDLE) | queue_not_empty | token_pop | pack_busy | token_valid |
+                       load_valid;
 
   lze_clock_gate u_clock_gate (
     .clk       (clk),
