@@ -56,10 +56,10 @@ set_input_delay {*}$core_outside -max 380 $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
 set_output_delay {*}$core_outside -max 380 $test_out
 set_output_delay {*}$core_outside -min 0 $test_out
-set_input_delay {*}$ring_outside -max 380 [get_ports {scan_in\[15\]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in\[15\]}]
-set_output_delay {*}$ring_outside -max 380 [get_ports {scan_out\[15\]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out\[15\]}]
+set_input_delay {*}$ring_outside -max 380 [get_ports "scan_in\[15\]"]
+set_input_delay {*}$ring_outside -min 0 [get_ports "scan_in\[15\]"]
+set_output_delay {*}$ring_outside -max 380 [get_ports "scan_out\[15\]"]
+set_output_delay {*}$ring_outside -min 0 [get_ports "scan_out\[15\]"]
 
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

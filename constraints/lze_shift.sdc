@@ -30,8 +30,10 @@ set_output_delay {*}$core_outside -max 2000 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
 # Ports on ring_clk, chain 15 holding the ring node's flops
-set ring_in [get_ports {ring_in_data* ring_in_valid ring_rst_n scan_in\[15\]}]
-set ring_out [get_ports {ring_out_data* ring_out_valid scan_out\[15\]}]
+set ring_in [get_ports {ring_in_data* ring_in_valid ring_rst_n}]
+lappend ring_in [get_ports "scan_in\[15\]"]
+set ring_out [get_ports {ring_out_data* ring_out_valid}]
+lappend ring_out [get_ports "scan_out\[15\]"]
 set_input_delay {*}$ring_outside -max 2000 $ring_in
 set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 2000 $ring_out
