@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
+in functional mode, in ps. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Variant
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 907b985
+     - base
+     - synthesis
+     - -543 (before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,784 with SRAMs
+   * - r02
+     - 4aaef0b
+     - base
+     - placement
+     - +34.5
+     - 0
+     - not repaired
+     - trial route 120% worst spot
+     - n/a
+     - 10,870 cells, 33,708 SRAMs
