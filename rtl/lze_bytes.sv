@@ -105,7 +105,11 @@ module lze_bytes (
         ram_address <= ram_address + 8'd1;
       end
       if (emit) begin
-        word[{word_bytes, 3'b000} +: 8] <= emit_byte;
+        for (int index = 0; index < 16; index++) begin
+          if (word_bytes == 4'(index)) begin
+            word[index*8 +: 8] <= emit_byte;
+          end
+        end
         word_bytes <= word_bytes + 4'd1;
         byte_count <= byte_count + 13'd1;
         if (word_bytes == 4'd15) begin
