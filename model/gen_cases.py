@@ -365,6 +365,78 @@ def case_store_all():
     return [case]
 
 
+def matched_literals(rng, size, chunk, lead, copy_lengths):
+    """Copies, each followed by one literal that equals its match byte or differs from it in bit 0 alone."""
+    data = bytearray(rng.choice(b"etaoin shrdlu") for _ in range(lead))
+    words = [make_token(LITERALS, lead, chunk=chunk)]
+    distance = 0
+    while len(data) < size:
+        room = size - len(data) - 1
+        if room < copy_lengths[0]:
+            data += bytes(rng.choice(b"etaoin shrdlu") for _ in range(room + 1))
+            words.append(make_token(LITERALS, room + 1, chunk=chunk))
+            break
+        pick = rng.random()
+        if distance == 0 or pick < 0.4:
+            distance = rng.randint(2, min(len(data), 40))
+            length = rng.randint(copy_lengths[0], min(copy_lengths[1], room))
+            words.append(make_token(MATCH, length, distance, chunk))
+        elif pick < 0.75:
+            length = rng.randint(2, min(copy_lengths[1], room))
+            words.append(make_token(REP0, length, chunk=chunk))
+        else:
+            length = 1
+            words.append(make_token(SHORT_REP, chunk=chunk))
+        for _ in range(length):
+            data.append(data[-distance])
+
+        match_byte = data[-distance]
+        data.append(match_byte ^ 1 if rng.random() < 0.75 else match_byte)
+        words.append(make_token(LITERALS, 1, chunk=chunk))
+    return bytes(data), [(word, index == len(words) - 1) for index, word in enumerate(words)]
+
+
+def case_rounds():
+    rng = random.Random(1101)
+    case = Case("rounds")
+
+    # round 1: tok_tlast on the sixth of many short runs, the rest follows
+    for number in range(LANES):
+        data = text(rng, rng.randint(256, 320))
+        counts = []
+        while sum(counts) < len(data):
+            counts.append(min(rng.randint(1, 4), len(data) - sum(counts)))
+        words = [make_token(LITERALS, count, chunk=number) for count in counts]
+        case.add(data, [(word, index in (5, len(words) - 1)) for index, word in enumerate(words)])
+
+    # round 2: literals coded against a match byte one bit away
+    for number in range(LANES, 2 * LANES):
+        case.add(*matched_literals(rng, rng.randint(300, 400), number, 24, (2, 6)))
+
+    # round 3: short chunks right after coded ones
+    for number in range(2 * LANES, 3 * LANES):
+        case.add(*matched_literals(rng, rng.randint(40, 64), number, 6, (6, 12)))
+
+    # round 4: a newer chunk number in the middle ends the chunk
+    for number in range(3 * LANES, 4 * LANES):
+        data = text(rng, rng.randint(150, 250))
+        tokens = find_tokens(data, number)
+        info, _ = code_chunk(data, deque(tokens), number)
+        check(info.full_coded_size + 5 < len(data) + 3, f"rounds chunk {number} would not code")
+        middle = len(tokens) // 2
+        case.add(data, with_word(tokens, middle, tokens[middle][0] + (1 << 48)), number == 4 * LANES - 1)
+
+    result = case.run()
+    for number, info in enumerate(result.chunks):
+        violation = {0: "tok_tlast before the chunk end", 3: "newer chunk number before tok_tlast"}.get(number // LANES)
+        if violation:
+            check(info.bad and info.violation == violation, f"rounds chunk {number}: {info.violation}")
+        else:
+            check(not info.stored, f"rounds chunk {number} must code")
+    check(controls(result)[LANES:2 * LANES] == [0xC0] + [0xA0] * (LANES - 1), "rounds headers")
+    return [case]
+
+
 def build_cases():
     cases = []
     cases += case_basic()
@@ -381,6 +453,7 @@ def build_cases():
     cases.append(small_case("core_reset", 1004, [1024, 2048, 600], {2}))
     cases.append(small_case("ring_reset", 1005, [1024, 1024, 1024, 800], {1, 3}))
     cases += case_store_all()
+    cases += case_rounds()
     return cases
 
 

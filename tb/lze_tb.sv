@@ -1046,6 +1046,12 @@ module lze_tb;
     zero_keep = 1'b1;
     run_case_watched("basic");
     check_registers();
+
+    // four rounds through every lane
+    // Tokens come slowly here, so the lanes run dry and start some literals with no decision queued.
+    token_gap_percent = 75;
+    run_case("rounds");
+    check_registers();
   endtask
 
   task automatic run_stored();

@@ -242,6 +242,51 @@ def test_store_all(results):
                for info in results["store_all"].chunks)
 
 
+def matched_literal_gaps(data, tokens):
+    """XOR of every literal after a copy with its match byte."""
+    gaps = []
+    pos = 0
+    rep0 = 0
+    after_copy = False
+    for word, _ in tokens:
+        kind = word & 0xF
+        field_value = (word >> 4) & 0xFFF
+        if kind == LITERALS:
+            if after_copy:
+                gaps.append(data[pos] ^ data[pos - rep0 - 1])
+            pos += field_value + 1
+        elif kind == SHORT_REP:
+            pos += 1
+        else:
+            if kind == MATCH:
+                rep0 = (word >> 16) & 0xFFF
+            pos += field_value + 2
+        after_copy = kind != LITERALS
+    return gaps
+
+
+def test_rounds(cases, results):
+    case, result = cases["rounds"], results["rounds"]
+    lanes = gen_cases.LANES
+    assert len(case.chunks) == 4 * lanes
+    for number, ((data, _), tokens, info) in enumerate(zip(case.chunks, case.tokens, result.chunks)):
+        round_number = number // lanes
+        if round_number == 0:
+            assert info.violation == "tok_tlast before the chunk end"
+            assert len(tokens) - info.tokens_used >= 64
+        elif round_number == 3:
+            assert info.violation == "newer chunk number before tok_tlast"
+            assert any((word >> 48) == number + 1 for word, _ in tokens)
+        else:
+            assert not info.stored and info.control in (0xC0, 0xA0)
+            gaps = matched_literal_gaps(data, tokens)
+            assert gaps and set(gaps) <= {0, 1}
+        if round_number == 1:
+            assert gaps.count(1) >= 30 and gaps.count(0) >= 5
+        if round_number == 2:
+            assert 40 <= len(data) <= 64
+
+
 def test_match_finder_round_trip():
     rng = random.Random(3)
     for trial in range(6):
@@ -266,7 +311,7 @@ def test_vectors_match_generator():
 def test_vector_files_format():
     widths = {"raw.memh": 40, "tok.memh": 24, "out.memh": 3, "chunks.memh": 8, "counts.memh": 8}
     folders = sorted(gen_cases.CASES.iterdir())
-    assert len(folders) == 15
+    assert len(folders) == 16
     for folder in folders:
         for file_name, width in widths.items():
             lines = (folder / file_name).read_text().splitlines()
