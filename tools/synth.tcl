@@ -40,7 +40,8 @@ read_rtl -top lze {*}$sources
 set ::env(LZE_FREE_TEST) 1
 read_sdc -read_dir /opt/signoff constraints/lze_func.sdc
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the layout netlists
+synthesize -effort high -stages $out_dir/stages
 report_results
 write_netlist -flat -paths $out_dir/lze.v
 report_cell_usage > $out_dir/cells.rpt
