@@ -13,16 +13,21 @@ TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 # Floorplan check
 UTILIZATION_base = 57
 UTILIZATION_drop = 62
-KIT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_GDS = $(addprefix $(KIT)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+KIT_LEFS = $(addprefix $(KIT)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 
-.PHONY: all synth floorplan place picture check clean FORCE
+.PHONY: all synth floorplan place picture check cts route finish views clocks clean FORCE
 all: place picture check
 
 synth: $(BUILD)/synth/lze.v
 floorplan: $(BUILD)/floorplan/lze.odb
 place: $(BUILD)/place/lze.odb
 picture: $(BUILD)/placed.png
+cts: $(BUILD)/cts/lze.odb
+route: $(BUILD)/route/lze.odb
+finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
 check: $(BUILD)/place/lze.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/lze.def --floorplan-def $(BUILD)/floorplan/lze.def \
@@ -63,7 +68,130 @@ $(BUILD)/placed.png: $(BUILD)/picture/inputs.sha
 	DEF=$(BUILD)/place/lze.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
 		|| (tail -20 $(BUILD)/picture/picture.log; exit 1)
 
+# Clock tree, with repair at both corners
+LATER_STAGES := $(FLOW_COMMON) flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl flow/clock_latency.tcl
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/lze.odb
+$(BUILD)/cts/inputs.sha: STAGE_INPUTS = $(BUILD)/place/lze.odb $(LATER_STAGES) flow/cts.tcl scripts/clock_report.py
+$(BUILD)/cts/lze.odb: $(BUILD)/cts/inputs.sha
+	STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/place/lze.odb $(TIMED) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+		|| (tail -20 $(@D)/cts.log; exit 1)
+	grep "^timing:" $(@D)/cts.log
+	# The tree is judged on extracted wires (make clocks); on placement estimates a miss is only reported.
+	python3 scripts/clock_report.py $(@D)/clock_latency.txt --output $(@D)/clock_check.rpt \
+		|| echo "cts: clock insertion or skew over the limit on placement estimates"
+
+# Global and detailed routing
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/lze.odb
+$(BUILD)/route/inputs.sha: STAGE_INPUTS = $(BUILD)/cts/lze.odb $(LATER_STAGES) flow/route.tcl
+$(BUILD)/route/lze.odb: $(BUILD)/route/inputs.sha
+	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/lze.odb $(TIMED) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 \
+		|| (tail -20 $(@D)/route.log; exit 1)
+	grep "^timing:\|^route:" $(@D)/route.log
+
+# Fill, final database, DEF, netlist, extracted timing, GDS and picture
+$(BUILD)/final/inputs.sha: $(BUILD)/route/lze.odb
+$(BUILD)/final/inputs.sha: STAGE_INPUTS = $(BUILD)/route/lze.odb $(LATER_STAGES) flow/finish.tcl flow/def2gds.py
+$(BUILD)/final/lze.odb: $(BUILD)/final/inputs.sha
+	STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/route/lze.odb $(TIMED) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+		|| (tail -20 $(@D)/finish.log; exit 1)
+	grep "^timing:\|^finish:" $(@D)/finish.log
+$(BUILD)/final/lze.gds: $(BUILD)/final/lze.odb
+	cd $(@D) && $(STREAM) $(CURDIR)/flow/def2gds.py -rd def=lze.def -rd gds=lze.gds -rd tech=$(KIT)/KLayout/asap7.lyt \
+		-rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' \
+		> stream.log 2>&1 || (tail -20 stream.log; exit 1)
+	tail -1 $(@D)/stream.log
+$(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
+	DEF=$(BUILD)/final/lze.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 \
+		|| (tail -20 $(BUILD)/final/picture.log; exit 1)
+
+# Clock insertion and skew on the extracted layout
+clocks: $(BUILD)/final/lze.odb
+	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt
+
+# Hand-off views: GDS, LEF abstract, netlist, SPEF and SDC from the finished layout, Liberty per corner
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/,lze.gds lze.lef lze.v lze.spef lze.sdc lze_slow.lib lze_fast.lib)
+views: $(VIEW_FILES)
+$(VIEWS)/lze.gds: $(BUILD)/final/lze.gds
+	mkdir -p $(@D) && cp $< $@
+$(VIEWS)/lze.lef $(VIEWS)/lze.v $(VIEWS)/lze.spef $(VIEWS)/lze.sdc: $(VIEWS)/%: $(BUILD)/final/lze.odb
+	mkdir -p $(@D) && cp $(BUILD)/final/$* $@
+$(VIEWS)/lze_%.lib: $(BUILD)/final/lze.odb flow/views.tcl flow/corners.tcl $(CONSTRAINTS)
+	mkdir -p $(@D) && STAGE_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNERS=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| (tail -20 $(@D)/views_$*.log; exit 1)
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Netlist checks on the latest layout stage: scan shift simulation and equivalence with the RTL
+
+.PHONY: scan-check equiv
+CHECKS ?= build/checks/$(VARIANT)
+LAYOUT_STAGES = place cts route final
+CHECK_STAGE ?= $(lastword place $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(stage)/lze.odb),$(stage))))
+CHECK_NETLIST ?= $(CHECKS)/netlist/$(CHECK_STAGE).v
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(sort $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*.v))
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib)
+
+# Netlist of the stage, written from its database where the stage writes none
+$(CHECKS)/netlist/%.v: $(BUILD)/%/lze.odb flow/write_netlist.tcl
+	mkdir -p $(@D)
+	if [ -f $(BUILD)/$*/lze.v ]; then cp $(BUILD)/$*/lze.v $@; \
+	else DB=$< NETLIST=$@ $(WRITE_NETLIST) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }; fi
+
+# The kit models cover RVT only. The LVT and SLVT cells share their function, so the models are copied
+# with the cell names changed.
+$(CHECKS)/cells/models.f: $(KIT_MODELS)
+	test -n "$(KIT_MODELS)" || { echo "scan-check: FAIL (no cell models under FLOW_HOME)"; exit 1; }
+	mkdir -p $(@D)
+	printf '%s\n' $(KIT_MODELS) $(KIT_MODEL_DIR)/empty.v > $@
+	for model in $(KIT_MODELS); do for vt in L SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v; \
+		echo $(@D)/$$(basename $$model .v)_$$vt.v >> $@; done; done
+
+# Scan shift: chains traced from the netlist, then shifted in both clock domains
+scan-check: $(CHECK_NETLIST) $(CHECKS)/cells/models.f
+	mkdir -p $(CHECKS)/scan
+	rm -f $(CHECKS)/scan/chains.f
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --models $(KIT_MODELS) $(KIT_MODEL_DIR)/empty.v tb/fakeram_256x128.sv \
+		--chain-clock core_clk:0-14 --chain-clock ring_clk:15 --plusargs $(CHECKS)/scan/chains.f \
+		> $(CHECKS)/scan/chains.rpt; status=$$?; cat $(CHECKS)/scan/chains.rpt; \
+		[ $$status -eq 0 ] || { echo "scan-check: FAIL (chain trace)"; exit 1; }
+	{ cat $(CHECKS)/cells/models.f; echo tb/fakeram_256x128.sv; echo $(CHECK_NETLIST); echo tb/lze_scan_tb.sv; \
+		cat $(CHECKS)/scan/chains.f; } > $(CHECKS)/scan/files.f
+	start=$$(date +%s); $(call simulate,$(CHECKS)/scan/files.f,lze_scan_tb) > $(CHECKS)/scan/sim.log 2>&1; \
+		status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(CHECKS)/scan/runtime.txt; \
+		grep '^scan-check:' $(CHECKS)/scan/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^scan-check: PASS' $(CHECKS)/scan/sim.log || \
+		{ tail -20 $(CHECKS)/scan/sim.log; echo "scan-check: FAIL (simulation, exit $$status)"; exit 1; }
+
+# Equivalence: RTL reference and netlist without the scan outputs, in in/ below the run folder
+EQUIV_DIR = $(CHECKS)/equiv
+$(EQUIV_DIR)/in/reference.v: $(RTL) tools/tools.mk
+	mkdir -p $(@D)
+	$(call equiv_reference,lze,$@,$(SLOW_LIBS),$(RTL)) > $(EQUIV_DIR)/reference.log 2>&1 \
+		|| { tail -20 $(EQUIV_DIR)/reference.log; echo "equiv: FAIL (reference)"; exit 1; }
+
+$(EQUIV_DIR)/in/netlist.v: $(CHECK_NETLIST)
+	mkdir -p $(@D)
+	python3 scripts/remove_ports.py $< $@ --port scan_out
+
+# Inner stages of synthesis, which guide the proof
+$(EQUIV_DIR)/in/stages/hints.lec: $(BUILD)/synth/lze.v
+	rm -rf $(EQUIV_DIR)/in/stages
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+
+equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv.yaml.in
+	$(call equiv_job,lze,$(SLOW_LIBS),$(EQUIV_DIR)/job.yaml)
+	rm -f $(EQUIV_DIR)/report.json
+	start=$$(date +%s); ( $(call equiv,$(EQUIV_DIR)) ) > $(EQUIV_DIR)/run.log 2>&1; status=$$?; \
+		echo "$$(( $$(date +%s) - start )) s" > $(EQUIV_DIR)/runtime.txt; \
+		tail -3 $(EQUIV_DIR)/run.log; echo "equiv: $$(cat $(EQUIV_DIR)/runtime.txt)"; \
+		if [ $$status -eq 0 ]; then echo "equiv: PASS ($(CHECK_NETLIST))"; \
+		else echo "equiv: FAIL ($(CHECK_NETLIST), exit $$status)"; exit 1; fi
