@@ -195,3 +195,32 @@ equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/sta
 		tail -3 $(EQUIV_DIR)/run.log; echo "equiv: $$(cat $(EQUIV_DIR)/runtime.txt)"; \
 		if [ $$status -eq 0 ]; then echo "equiv: PASS ($(CHECK_NETLIST))"; \
 		else echo "equiv: FAIL ($(CHECK_NETLIST), exit $$status)"; exit 1; fi
+
+# Four-state check that no control output is unknown after each reset
+.PHONY: xcheck
+xcheck:
+	mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(RTL) tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/lze_reset_x_tb.sv > $(CHECKS)/xcheck/files.f
+	$(call simulate,$(CHECKS)/xcheck/files.f,lze_reset_x_tb) > $(CHECKS)/xcheck/sim.log 2>&1; status=$$?; \
+		grep '^XCHECK' $(CHECKS)/xcheck/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log || \
+		{ grep -m5 'ERROR' $(CHECKS)/xcheck/sim.log; echo "xcheck: FAIL (exit $$status)"; exit 1; }
+
+# Checks of a landing, as CI runs them
+.PHONY: test signoff
+test:
+	scripts/ci_checks.sh
+
+# Full sign-off of both revisions from a clean build, then the pin comparison of the two
+signoff:
+	status=0; for variant in base drop; do \
+		$(MAKE) VARIANT=$$variant finish views || status=1; \
+		signoff run signoff/lze.toml -D variant=$$variant -j 4 || status=1; \
+		$(MAKE) VARIANT=$$variant clocks check scan-check equiv xcheck || status=1; \
+	done; \
+	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def || status=1; \
+	exit $$status
+
+.PHONY: pins
+pins:
+	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def

@@ -11,6 +11,11 @@ if {![info exists ::env(LZE_FREE_TEST)]} {
     set_case_analysis 0 [get_ports scan_en]
     # Test mode is low outside test, so the reset synchronizers are in use
     set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # Scan enable is held low in this mode and is timed at 10 ns in shift, so its paths into the ring
+    # node's scan enables cross no clock domain. The layout stages leave it free and must not close
+    # them to the crossing bound.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 source constraints/lze_common.sdc

@@ -21,15 +21,16 @@ that hold them.
        one, so every stream with a 0xE0 or 0xC0 chunk fails to decode.
      - high
      - The properties byte is (pb x 5 + lp) x 9 + lc = 0x5A.
-     - streams (one stream that starts coded with 0xE0, one that starts stored with 0x01 and then codes with
-       0xC0). Every model stream is decoded as raw LZMA2.
+     - stored (one stream that starts coded with 0xE0, one that starts stored with 0x01 and then codes with
+       0xC0). Every model stream is decoded as raw LZMA2 in the model tests.
    * - DR2
      - A length-two match at distance 4,096 costs 16 decisions and 6 direct bits for two bytes. A legal chunk of
        them needs 76,000 to 82,000 cycles, over the 74,400-cycle limit.
      - high
      - A length-two match must have a distance of at most 128, or the chunk is bad. A literal is then the most
        expensive byte.
-     - basic (length-two matches up to distance 128), bad (one at distance 129, sent stored and counted)
+     - bad (a good chunk of length-two matches at distances up to 128, and one at distance 129, sent stored
+       and counted)
    * - DR3
      - Random bytes pass the store limit near byte 4,026 and the lane stops about 1,240 cycles early, so the
        throughput run never measured the budgeted case.
@@ -55,7 +56,7 @@ that hold them.
      - high
      - Column widths come from the outline (13 um logic columns, 11 um writer channels), with the local
        densities stated.
-     - Trial placement at LANES = 8 in the 57% outline, with each region's density (run records)
+     - Trial placement at LANES = 8 in the 57% outline, with each region's density (run r02)
    * - DR7
      - A core reset alone at beat 100 of chunk 5 makes the rest of that chunk chunk 0. Tokens then reach lanes
        that hold another chunk's bytes, every check passes and the output decodes to wrong data.
@@ -70,8 +71,8 @@ that hold them.
      - high
      - The credit counts tokens in the ingress pipeline, tok_lane_ready means at least four free slots of
        eight, and a violation back-pressures and sets a sticky error.
-     - backpressure (registered match finder at full rate, tok_tready never falls), overrun (rule broken, error
-       seen)
+     - every run (the match finder registers tok_lane_ready and tok_tready must never fall), overrun (rule
+       broken, tok_tready falls and the error is seen)
    * - DR9
      - With synchronous reset only, flops behind a closed clock gate miss a core reset. An idle packer keeps its
        stream flags and the first chunk after reset goes out as 0xA0. The control synchronizers show reset
@@ -87,27 +88,29 @@ that hold them.
      - high
      - LVT clock cells, one gating level, RAM clock pins hung on leaf-depth branches after tree synthesis, and
        an insertion budget per stage.
-     - Clock tree report of the trial layout at SS, over flops and RAM clock pins (run records)
+     - Clock report of the routed layout at SS over every register and SRAM clock pin (``make clocks``, run
+       r03)
    * - DR11
      - At the estimate the sizing rule picks nine lanes, which gives 27 SRAMs against 24 and a lane without a
        pair.
      - medium
      - LANES minimizes the sum of the relative errors in placed instances and in SRAM count.
-     - First-synthesis record with N and the figure for each candidate (run records)
+     - First-synthesis record with N and the figure for each candidate (run r01)
    * - R1
      - A ring frame cut by the end of ring_rst_n was parsed from its middle, so a data byte could be taken as a
        command and write a register.
      - high
      - Frames are unbroken runs of valid bytes separated by an idle cycle. After reset the node ignores its
        input until it has sampled ring_in_valid low.
-     - ring_reset (a ring write started in the first cycle after the ring reset ends)
+     - ring (a ring write started in the first cycle after the ring reset ends is dropped whole)
    * - R2
      - A misplaced tok_tlast shifted a lane's tokens for good, and with a 4-bit chunk number a second one could
        realign the lane onto the wrong chunk's bytes and corrupt data silently.
      - high
      - The chunk number is 16 bits. Older tokens are discarded, and a newer token ends the current chunk as bad
        and stays queued.
-     - bad (a chunk with an early tok_tlast, whose later chunks in the same lane must go out coded)
+     - bad (a chunk with an early tok_tlast, whose later chunks in the same lane must go out coded), basic
+       (the rounds case does the same in every lane, and ends a chunk in every lane with a newer token)
    * - R3
      - A core reset changed the snapshot handshake's held data while ring_clk was capturing it, so a read could
        return a mix of two snapshots.
@@ -115,3 +118,10 @@ that hold them.
      - The held-data registers are not reset by core reset, and after a core reset the request stays low for
        32 core cycles, more than four ring_clk periods.
      - core_reset (a core reset during ring traffic, followed by a snapshot check)
+   * - R4
+     - The plan passed each chunk its stream offset modulo 4 for the position state. Every chunk starts with
+       fresh probabilities, so a constant offset only renames the four pos_state contexts and the coded bytes
+       do not change. The offset logic served no function.
+     - low
+     - The lanes code pos_state from the position inside the chunk, and the load bus carries no offset.
+     - Model tests (a chunk coded at each offset gives the same bytes, and every stream decodes)

@@ -16,6 +16,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Supplies in one piece, every supply pin on them
+foreach supply {VDD VSS} {
+    puts "finish: grid $supply connected [check_power_grid -net $supply]"
+}
+
 # The database and DEF come before extraction, which drops the router's patches.
 write_db $stage_dir/lze.odb
 write_def $stage_dir/lze.def

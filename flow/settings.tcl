@@ -11,8 +11,9 @@ set sram_master fakeram_256x128
 # Utilization counts cells and taps over the core outside the SRAMs, at the start of placement.
 set target_utilization 0.57
 set aspect_ratio 1.5
-# Core width and height in um once the outline is frozen; empty while it follows the synthesized area
-set frozen_core {}
+# Core width and height in um, frozen at RTL freeze from the base's area at 57% (5,229 sites by 698 rows).
+# Both revisions are built in this outline.
+set frozen_core {282.366 188.46}
 set core_margin 2.16
 # Halos keep the rows off the SRAM pin edges and off the channel side
 set sram_halo_x 0.5

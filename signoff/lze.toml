@@ -34,3 +34,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to their scan twins after the floorplan and stitched into chains after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous pad resets, each entering two flops of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.control*"]
+reason = "CONTROL bits to the core, sampled there at chunk boundaries"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["open*"]
+reason = "CORE_READY, the core's end of reset and hold-off, to the ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_snapshot.request*", "u_ring.u_snapshot.acknowledge*"]
+reason = "request and acknowledge of the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_snapshot.held*"]
+reason = "held status word, loaded only while request and acknowledge are both low and taken by the ring side while its synchronized request is high"
+
+# Own checks that must fail on a bad input
+[[fault]]
+patch = "tests/faults/credit_reset_lost.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
