@@ -37,3 +37,23 @@ in functional mode, in ps. Each run has a record beside this table.
      - trial route 120% worst spot
      - n/a
      - 10,870 cells, 33,708 SRAMs
+   * - r03
+     - 96b0a86
+     - base
+     - finish, GDS
+     - +17.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 10,870 cells at placement start
+   * - r04
+     - 8b35f34
+     - base
+     - finish, GDS
+     - +40.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,880 cells at placement start
