@@ -206,6 +206,15 @@ xcheck:
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log || \
 		{ grep -m5 'ERROR' $(CHECKS)/xcheck/sim.log; echo "xcheck: FAIL (exit $$status)"; exit 1; }
 
+# The README's picture of the routed base, made smaller
+doc/layout.png: build/base/final.png
+	convert $< -resize 640x -colors 64 $@
+
+# Threshold mix of the finished netlist against the SLVT limit
+.PHONY: vt
+vt:
+	python3 scripts/vt_share.py $(BUILD)/final/lze.v
+
 # Checks of a landing, as CI runs them
 .PHONY: test signoff
 test:
@@ -216,7 +225,7 @@ signoff:
 	status=0; for variant in base drop; do \
 		$(MAKE) VARIANT=$$variant finish views || status=1; \
 		signoff run signoff/lze.toml -D variant=$$variant -j 4 || status=1; \
-		$(MAKE) VARIANT=$$variant clocks check scan-check equiv xcheck || status=1; \
+		$(MAKE) VARIANT=$$variant clocks vt check scan-check equiv xcheck || status=1; \
 	done; \
 	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def || status=1; \
 	exit $$status

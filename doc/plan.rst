@@ -354,7 +354,7 @@ placement. The base is placed at 57%, and the drop must fit the same outline at 
    * - Drop, about 8% more cells (estimate)
      - 10,260 um2, 61.6%
    * - Measured base and drop utilization
-     - measured: see the run records
+     - 56.98% base, 58.14% drop, in the frozen outline (run r05)
 
 The outline is fixed at RTL freeze from the measured base area.
 
@@ -450,7 +450,7 @@ the lanes' token queues beside their columns, the load, token and pack bus regis
      - 57%
    * - Measured region densities
      - 
-     - measured: see the run records
+     - 61% to 67% in the lane columns and writer channels, 66% in the channel (run r02)
      - 
 
 The lane and channel figures are before taps and repair buffers, which bring the whole to 57%.
@@ -542,7 +542,7 @@ the non-common part of the tree (about 85 ps inside a lane) costs about 9 ps mor
    * - Worst setup and hold slack of the routed block
      - 
      - 
-     - measured: see the run records
+     - +40.7 ps setup at SS, +4.3 ps hold at FF, extracted (run r05)
 
 The ports count from the mean clock arrival at their registers, which leaves the following for the path inside
 the block.
@@ -597,7 +597,7 @@ The workload chunk is 4,096 literals coded to about 4,090 bytes, as its own stre
    * - Total, against the limit of 74,400
      - about 74,325 (estimate)
    * - lane_chunk_cycles of the workload run
-     - measured: see the run records
+     - 74,296 (bench, both revisions)
 
 Lanes start 256 cycles apart and each spends about 265 cycles in the packer, so the wait grows by a few cycles
 per lane and is largest for the last one.
@@ -631,7 +631,7 @@ Size
      - about 76,000
      - 
    * - Placed instances of the base
-     - measured: see the run records
+     - 75,754 base, 77,833 drop (run r05)
      - 
 
 After the first synthesis LANES is set to the value from 4 to 9 that minimizes ``|N / 80000 - 1| +
@@ -656,8 +656,35 @@ Two revisions are built from the same scripts in the same outline, with the same
    * - drop
      - 2
      - Adds rep1 to rep3: three more rep distances per lane, their rotation and the IsRepG1 and IsRepG2
-       decisions. About 8% more logic, no new pins or SRAMs
+       decisions. About 8% more logic was planned, no new pins or SRAMs
 
 The probability layout already holds the IsRepG1 and IsRepG2 groups, so the RAM contents and the floorplan are
-the same for both. The drop raises the lane columns from about 54% to 60% and the whole from 57% to about 62%. A
-pin comparison between the two LEF views shows that no pin moved.
+the same for both. The plan expected the drop at about 62% in the base outline. As built, the rep1 to rep3
+logic is smaller than that estimate: the drop synthesizes to 70,703 cells against the base's 69,008 (2.5%
+more), and places at 58.14% in the frozen outline. The extra cells are the rep distance registers and their
+rotation, the wider token checks and the two extra decisions in the sequencer. ``make pins`` compares the
+pins of the two finished layouts and finds none moved.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 09bdc6f. From then on an RTL change needs a reason from a report, a review or a
+failing test. The outline was fixed there from the base's measured area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Base standard cells with scan at placement start
+     - 10,879.7 um2, plus 235.4 um2 of taps
+   * - Core, 5,229 sites by 698 rows
+     - 282.366 x 188.46 um, 53,214.7 um2
+   * - Die, with a 2.16 um margin
+     - 286.686 x 192.780 um, 55,267.3 um2
+   * - Base utilization at placement start
+     - 56.98%
+   * - Drop utilization in the same outline
+     - 58.14% (about 62% was expected)
+

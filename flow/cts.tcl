@@ -206,7 +206,7 @@ dict for {name net_name} $srams {
     set side [expr {$y < $core_mid_y ? 1.0 : -1.0}]
     regsub -all {\W+} [string map {.u_macro ""} $name] _ label
     set net [add_net clock_${label}]
-    add_buffer clock_${label} BUFx16f_ASAP7_75t_L $x [expr {$y + $side}] $parent $net
+    add_buffer clock_${label}_buffer BUFx16f_ASAP7_75t_L $x [expr {$y + $side}] $parent $net
     $pin connect $net
 }
 detailed_placement
@@ -252,7 +252,7 @@ for {set round 1} {$round <= 4} {incr round} {
         if {$target - $mean < $branch_step} continue
         regsub -all {\W+} $root _ label
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $root] \
-            -buffer_name clock_level_${label}_$round -net_name clock_level_${label}_$round
+            -buffer_name clock_level_${label}_$round -net_name clock_level_${label}_${round}_net
         incr added
     }
     if {!$added} break

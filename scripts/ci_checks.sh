@@ -31,6 +31,8 @@ flow_group() {
     for variant in base drop; do
         check flow-$variant make VARIANT=$variant THREADS=8 finish
         check flow-results-$variant python3 scripts/check_flow.py --variant $variant
+        check clocks-$variant make VARIANT=$variant clocks
+        check vt-$variant make VARIANT=$variant vt
         check floorplan-$variant make VARIANT=$variant check
         check early-$variant signoff run signoff/lze.toml -D variant=$variant \
             --early build/$variant/place/lze.def --out build/signoff/ci-early-$variant
@@ -42,6 +44,7 @@ flow_group() {
 function_group > $results/function.out 2>&1 &
 function_pid=$!
 flow_group
+check pins python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def
 wait $function_pid
 cat $results/function.out
 
