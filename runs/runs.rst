@@ -57,3 +57,23 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 10,880 cells at placement start
+   * - r05
+     - 0ae3bc0
+     - base
+     - finish, GDS
+     - +40.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,880 cells at placement start, 56.98%
+   * - r05
+     - 0ae3bc0
+     - drop
+     - finish, GDS
+     - +19.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 11,107 cells at placement start, 58.14%

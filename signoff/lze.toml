@@ -43,12 +43,6 @@ modes = ["func"]
 reason = "asynchronous pad resets, each entering two flops of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.control*"]
 reason = "CONTROL bits to the core, sampled there at chunk boundaries"
