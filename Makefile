@@ -31,7 +31,7 @@ finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
 check: $(BUILD)/place/lze.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/lze.def --floorplan-def $(BUILD)/floorplan/lze.def \
-		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) $(addprefix --lef ,$(KIT_LEFS))
+		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) --variant $(VARIANT) $(addprefix --lef ,$(KIT_LEFS))
 
 # Each stage reruns only when the hash of its inputs changes
 $(BUILD)/%/inputs.sha: FORCE

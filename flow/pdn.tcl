@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 # M8 runs parallel to M6, so its straps sit in the gaps between the M6 pairs and reach down through
 # the M5 crossings. Parallel overlaps would give via arrays along the whole strap that close M7.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 12.96 -offset 3.856
+# With no M7 straps, each M5 to M8 stack leaves M6 and M7 pads as tall as the M8 strap, and M6 allows
+# at most 0.64 um across its direction, so the M8 straps are 0.544 um wide, one pair every two M6
+# pairs.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 3.728 -pitch 8.64 -offset 3.728
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 12.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
