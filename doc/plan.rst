@@ -469,9 +469,11 @@ Power grid
 
 The grid has M1 and M2 rails along the standard-cell rows, M5 and M6 straps, and M8 and M9 straps, with the
 block's supply pins on M9. M7 carries signals only, apart from vias. The M5 straps run over the SRAMs and drop
-vias on their M4 supply pins, which are VDD and VSS bars across the macro, each net every 0.768 um. The plan values are
-M5 straps 0.12 um wide on a 2.16 um pitch, M6 0.288 um on 4.32 um, and M8 and M9 0.48 um on 10.8 um, and the
-grid script holds the final ones.
+vias on their M4 supply pins, which are VDD and VSS bars across the macro, each net every 0.768 um. The built
+grid has M5 straps 0.12 um wide on a 2.16 um pitch, M6 0.288 um on 4.32 um, M8 0.544 um on 8.64 um and M9
+1.6 um on 12 um. The M8 straps stay at 0.544 um because, with no M7 straps, each M5 to M8 via stack leaves M6 and
+M7 pads as tall as the M8 strap, and M6 allows at most 0.64 um across its direction. The M8 straps sit between
+the M6 pairs, since parallel overlaps would fill a whole strap with vias and close M7.
 
 IR drop is judged with 4 mW on every SRAM, at most 3% per rail, which is 18.9 mV at 0.63 V. The SRAMs draw
 24 x 4 mW = 96 mW, and we take about 50 mW for the logic (estimate, until the workload run gives the activity),
@@ -500,7 +502,7 @@ estimate from the layer resistances of the kit's RC table.
    * - Total, against 18.9 mV
      - about 2 (0.3%)
    * - Static IR drop of the routed block
-     - measured: see the run records
+     - 2.6 mV (0.37%) base, 2.7 mV (0.39%) drop, estimates (run r06)
 
 The margin is large on purpose. The SRAM's abstract says nothing of how its current is spread, and the parent's
 drop adds to the block's.

@@ -77,3 +77,23 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 11,107 cells at placement start, 58.14%
+   * - r06
+     - 4cc42f2
+     - base
+     - sign-off, PASS
+     - +46.1 (sign-off)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 12,374 cells, 55,267 die
+   * - r06
+     - 4cc42f2
+     - drop
+     - sign-off, PASS
+     - +28.9 (sign-off)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,586 cells, 55,267 die
