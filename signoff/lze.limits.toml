@@ -67,3 +67,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_chunk_cycles"
 max = 74400
+
+# Outline, fixed at RTL freeze: die 286.686 x 192.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 55270
