@@ -12,3 +12,13 @@ set_case_analysis 0 [get_ports scan_mode]
 # works on those paths too.
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
 set_propagated_clock [all_clocks]
+
+# Hold repair at both corners
+# The SRAM clock pins get a hold uncertainty above the constraints' 10 ps for the repair alone, so that
+# their inputs are repaired to the wider margin. Reports and sign-off see the constraints unchanged.
+proc repair_hold {} {
+    set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "name == clk"]
+    set_clock_uncertainty -hold [expr {10 + $::sram_hold_margin}] $sram_clocks
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_clock_uncertainty -hold $sram_clocks
+}

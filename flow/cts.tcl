@@ -16,9 +16,9 @@ proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron
 proc centre {box} { list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] }
 
 # Clock cells
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers [lmap size {4 6f 8 12f 16f 24} { format BUFx%s_ASAP7_75t_%s $size $clock_vt }]
 # Each gate drives about 1,500 registers, so it is sized up from the x1 that synthesis keeps.
-set clock_gate ICGx4_ASAP7_75t_L
+set clock_gate ICGx4_ASAP7_75t_$clock_vt
 set gates [lmap inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue
 }]
@@ -119,7 +119,7 @@ set trunk_insts [list \
 set free_nets {}
 dict for {pair place} $tap_places {
     set free_net [add_net clock_free_pair$pair]
-    lappend trunk_insts [add_buffer clock_free_buffer$pair BUFx12f_ASAP7_75t_L {*}$place $taps_net $free_net]
+    lappend trunk_insts [add_buffer clock_free_buffer$pair BUFx12f_ASAP7_75t_$clock_vt {*}$place $taps_net $free_net]
     dict set free_nets $pair $free_net
 }
 
@@ -167,7 +167,7 @@ foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 set leaf_nets [lmap net [dict values $free_nets] { $net getName }]
 foreach gate $gates { lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName] }
 lappend leaf_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_$clock_vt \
     -apply_ndr none -max_skew 25 -no_inverters
 report_cts -out_file $stage_dir/cts.rpt
 
@@ -206,7 +206,7 @@ dict for {name net_name} $srams {
     set side [expr {$y < $core_mid_y ? 1.0 : -1.0}]
     regsub -all {\W+} [string map {.u_macro ""} $name] _ label
     set net [add_net clock_${label}]
-    add_buffer clock_${label}_buffer BUFx16f_ASAP7_75t_L $x [expr {$y + $side}] $parent $net
+    add_buffer clock_${label}_buffer BUFx16f_ASAP7_75t_$clock_vt $x [expr {$y + $side}] $parent $net
     $pin connect $net
 }
 detailed_placement
@@ -276,10 +276,9 @@ write_clock_latency $stage_dir/clock_latency_tree.txt {core_clk ring_clk}
 report_clock_latency -scenes slow > $stage_dir/clock.rpt
 
 # Setup and hold repair at both corners
-set hold_margin 15
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 

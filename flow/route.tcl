@@ -18,10 +18,9 @@ estimate_parasitics -global_routing
 write_timing_report $stage_dir/timing_global.rpt "global route, before repair"
 
 # Repair on global routes at both corners
-set hold_margin 15
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose

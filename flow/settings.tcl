@@ -28,3 +28,15 @@ set signal_layers M2-M7
 # Placement
 set place_density 0.68
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Clock tree and repair
+# The tree's buffers and gates are SLVT, since the leaf levels under the clock gates take most of the
+# insertion delay. They are about 1% of the cells.
+set clock_vt SL
+# Setup repair works to this margin on estimated wires. The bound multiply of the range coder ends about
+# 20 ps above it once routed and extracted.
+set setup_margin 20
+set hold_margin 15
+# The SRAM takes 50 ps of hold on every input and its clock arrives late, from a buffer below its lane's
+# gate. Hold repair gives its inputs this much more margin than the registers' inputs.
+set sram_hold_margin 20
