@@ -108,14 +108,20 @@ $(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
 clocks: $(BUILD)/final/lze.odb
 	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt
 
-# Hand-off views: GDS, LEF abstract, netlist, SPEF and SDC from the finished layout, Liberty per corner
+# Hand-off views: GDS, LEF abstract, netlist and SPEF of the finished layout, the SDC of each mode,
+# and Liberty of each corner
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/,lze.gds lze.lef lze.v lze.spef lze.sdc lze_slow.lib lze_fast.lib)
+MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/,lze.gds lze.lef lze.v lze.spef $(MODES:%=lze_%.sdc) lze_slow.lib lze_fast.lib)
 views: $(VIEW_FILES)
 $(VIEWS)/lze.gds: $(BUILD)/final/lze.gds
 	mkdir -p $(@D) && cp $< $@
-$(VIEWS)/lze.lef $(VIEWS)/lze.v $(VIEWS)/lze.spef $(VIEWS)/lze.sdc: $(VIEWS)/%: $(BUILD)/final/lze.odb
+$(VIEWS)/lze.lef $(VIEWS)/lze.v $(VIEWS)/lze.spef: $(VIEWS)/%: $(BUILD)/final/lze.odb
 	mkdir -p $(@D) && cp $(BUILD)/final/$* $@
+$(VIEWS)/lze_%.sdc: $(BUILD)/final/lze.odb flow/mode_sdc.tcl flow/corners.tcl $(CONSTRAINTS)
+	mkdir -p $(@D) && FINAL_DIR=$(BUILD)/final MODE=$* OUTPUT=$@ $(LAYOUT) flow/mode_sdc.tcl > $(@D)/sdc_$*.log 2>&1 \
+		|| (tail -20 $(@D)/sdc_$*.log; exit 1)
+# Each corner's timing model is written in a session that loads that corner alone.
 $(VIEWS)/lze_%.lib: $(BUILD)/final/lze.odb flow/views.tcl flow/corners.tcl $(CONSTRAINTS)
 	mkdir -p $(@D) && STAGE_DIR=$(@D) FINAL_DIR=$(BUILD)/final CORNERS=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
 		|| (tail -20 $(@D)/views_$*.log; exit 1)
@@ -220,14 +226,18 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Full sign-off of both revisions from a clean build, then the pin comparison of the two
+# Full sign-off of both revisions side by side from a clean build, then the pin comparison of the two.
+# Each revision takes SIGNOFF_THREADS cores.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_FLAGS ?= --release
 signoff:
-	status=0; for variant in base drop; do \
-		$(MAKE) VARIANT=$$variant finish views || status=1; \
-		signoff run signoff/lze.toml -D variant=$$variant -j 4 || status=1; \
-		$(MAKE) VARIANT=$$variant clocks vt check scan-check equiv xcheck || status=1; \
-	done; \
+	@start=$$(date +%s); mkdir -p build/release; status=0; \
+	scripts/signoff_revision.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/signoff_revision.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
 	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 .PHONY: pins
