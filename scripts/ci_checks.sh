@@ -29,7 +29,7 @@ function_group() {
 
 flow_group() {
     for variant in base drop; do
-        check flow-$variant make VARIANT=$variant THREADS=8 finish
+        check flow-$variant make VARIANT=$variant THREADS=4 finish
         check flow-results-$variant python3 scripts/check_flow.py --variant $variant
         check clocks-$variant make VARIANT=$variant clocks
         check vt-$variant make VARIANT=$variant vt

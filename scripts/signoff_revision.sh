@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# Layout flow at the thread count of CI, so that both build the same layout
-step flow make VARIANT=$variant THREADS=8 finish
+# The layout flow runs at four threads, as in CI, so that the layout repeats exactly
+step flow make VARIANT=$variant THREADS=4 finish
 step views make VARIANT=$variant THREADS=$threads views
 step flow-results python3 scripts/check_flow.py --variant $variant
 step clocks make VARIANT=$variant clocks
