@@ -97,3 +97,33 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 12,586 cells, 55,267 die
+   * - r07
+     - e522113
+     - both
+     - own checks on bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r08
+     - b8536df
+     - base
+     - sign-off, PASS, recorded
+     - +39.3 (sign-off)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,549 cells, 55,267 die
+   * - r08
+     - b8536df
+     - drop
+     - sign-off, PASS, recorded
+     - +43.0 (sign-off)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 12,796 cells, 55,267 die

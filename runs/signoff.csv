@@ -1,29 +1,29 @@
 name,figure,value
 lze-base,bench_lane_chunk_cycles,74296
-lze-base,cell_area_um2,12374.4
+lze-base,cell_area_um2,12549
 lze-base,core_area_um2,53214.7
 lze-base,die_area_um2,55267.3
 lze-base,excepted_endpoints,374
 lze-base,exceptions,10
-lze-base,hold_slack_ns,0.006208
+lze-base,hold_slack_ns,0.012166
 lze-base,max_delays_ns,0.952
 lze-base,period_ns,0.952
-lze-base,power_mw,200.242
-lze-base,setup_slack_ns,0.046073
+lze-base,power_mw,200.721
+lze-base,setup_slack_ns,0.039287
 lze-base,synth_cells,69009
 lze-base,timed_endpoints,67731
-lze-base,wire_length_um,722332
+lze-base,wire_length_um,730165
 lze-drop,bench_lane_chunk_cycles,74296
-lze-drop,cell_area_um2,12585.7
+lze-drop,cell_area_um2,12795.9
 lze-drop,core_area_um2,53214.7
 lze-drop,die_area_um2,55267.3
 lze-drop,excepted_endpoints,374
 lze-drop,exceptions,10
-lze-drop,hold_slack_ns,0.011998
+lze-drop,hold_slack_ns,0.012672
 lze-drop,max_delays_ns,0.952
 lze-drop,period_ns,0.952
-lze-drop,power_mw,200.551
-lze-drop,setup_slack_ns,0.02887
+lze-drop,power_mw,202.023
+lze-drop,setup_slack_ns,0.043031
 lze-drop,synth_cells,70704
 lze-drop,timed_endpoints,68883
-lze-drop,wire_length_um,718008
+lze-drop,wire_length_um,731907
