@@ -2,93 +2,225 @@
 Ardara-LZE integration
 ======================
 
-Ardara-LZE is one flat hard macro of about 275 x 183 um (the outline is fixed at RTL freeze). The controller
-carries two of them, each between its match finder on the west and the DMA engine on the east, with the
-register ring and the test signals on the south. The ports and registers are specified in the interface
-document, and this note gives what the parent has to provide.
+Ardara-LZE is one flat hard macro with a die of 286.686 x 192.780 um (55,267 um2), fixed at RTL freeze. The
+controller carries two of them. Each sits between its match finder on the west and the DMA engine on the east,
+with the register ring, the resets, ring_clk and the test signals on the south edge and core_clk at the
+south-west corner. The ports and registers are specified in the interface document. This note gives what the
+controller has to provide and what it can expect from the block. Figures are from the release run r09 unless
+another run is named.
 
-Clocks
-======
+Views
+=====
 
-core_clk enters on the south edge at the west corner, where the controller's clock spine arrives. The block
-builds its own tree from that pin and holds insertion to at most 380 ps and skew to at most 60 ps at SS, RAM
-clock pins included, so that it balances with its neighbours on the same spine. The parent should drive the pin
-as it drives the neighbours' clock pins and budget 380 ps of insertion behind it. ring_clk (200 MHz) enters on
-the south edge west of the centre and is asynchronous to core_clk. Both clocks must run while their reset is
-asserted. In scan shift both run at 100 MHz.
-
-Resets
-======
-
-core_rst_n and ring_rst_n are asynchronous and active low, one per clock domain, and each is synchronized inside
-the block. Each must be held low for at least four cycles of its clock and may be asserted alone. The match
-finder and the DMA engine must share core_rst_n with the block, because the lane rotation and the chunk numbers
-restart at a core reset. A ring reset alone leaves compression running and returns CONTROL to its reset value.
-After either reset the block keeps its ports closed for a few cycles, and the exact cycles are in the
-interface's Resets section. scan_mode bypasses both synchronizers, so in test mode the reset pins act directly.
-
-Port timing
-===========
-
-Port delays count from the mean clock arrival at the block's port registers. Every output is driven by a flop
-and every input goes into a flop in its first stage, so the parent's share of each path is the external delay
-below, in both directions.
+``make VARIANT=base views`` and ``make VARIANT=drop views`` write the hand-off views of a revision to
+``build/VARIANT/views/``, from the finished layout of the same build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 16 24 24
+   :widths: 16 42 42
 
-   * - Ports
-     - Clock
-     - Parent's share (ps)
-     - Block's share (ps)
-   * - raw\_ and tok\_, with raw_tready, tok_tready and tok_lane_ready
-     - core_clk
-     - 380
-     - 542
-   * - out\_, with out_tready
-     - core_clk
-     - 475
-     - 447
-   * - ring_in\_ and ring_out\_
-     - ring_clk
-     - 2,250
-     - 2,720
-   * - Every port in shift
-     - both, 10 ns
-     - 2,000
-     - 7,970
+   * - File
+     - How it is made
+     - Use
+   * - lze.gds
+     - Routed DEF streamed with the kit's cell layouts. The SRAMs are empty cells named fakeram_256x128
+     - Chip assembly and DRC. The SRAM layouts must be merged in at the top
+   * - lze.lef
+     - Abstract of the finished database: pins, the supply straps as pins, every layer blocked over the die
+     - Floorplanning and routing of the controller
+   * - lze_slow.lib, lze_fast.lib
+     - Timing model of the finished layout with extracted parasitics in functional mode, SS and FF, each written
+       in a session that loads its corner alone, from constraints without the input driving cell
+     - Timing of the controller
+   * - lze.v
+     - Finished netlist with scan, without fill
+     - Gate-level simulation, equivalence and the controller's flat timing
+   * - lze.spef
+     - Extraction of the finished layout with the kit's RC rules
+     - Flat timing with lze.v
+   * - lze_func.sdc, lze_shift.sdc
+     - Each mode's constraints read on the finished layout and written out, with the port budgets referred to a
+       register at the tree's mean arrival
+     - The block's own timing in the controller's flat runs
 
-The block's share leaves 30 ps of setup uncertainty. The block's SDC models each input as driven by a
-BUFx2_ASAP7_75t_R and each output as loaded with 5 fF.
+The two revisions have the same LEF outline, pins and supply straps. ``make pins`` compares the finished
+layouts of both and reports every pin and the die the same (r09: 433 pins).
 
 Pins
 ====
 
+Every signal pin is 0.4 um deep at the die edge. Buses run in bit order, bit 0 first, from south to north on
+the west and east edges and from west to east on the south edge, and alternate between the two layers of their
+edge. Signals use M1 to M7 only.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 44 42
+   :widths: 12 44 12 32
 
    * - Edge
-     - Pins
-     - Placement
+     - Pins, in order
+     - Layers
+     - Position (um)
    * - West
-     - raw\_ and tok\_ streams, tok_lane_ready (227 at LANES = 8)
-     - Centred on the central channel, about 40 um, M4 and M6
+     - raw_tdata, raw_tkeep, raw_tlast, raw_tuser, raw_tvalid, raw_tready, tok_tdata, tok_tdest, tok_tlast,
+       tok_tvalid, tok_tready, tok_lane_ready (227)
+     - M4, M6
+     - y = 90.156 to 102.544, centred on the central channel
    * - East
-     - out\_ stream (147)
-     - Centred on the central channel, about 40 um, M4 and M6
+     - out_tdata, out_tkeep, out_tlast, out_tvalid, out_tready (147)
+     - M4, M6
+     - y = 92.364 to 100.368
    * - South
-     - core_clk at the west corner, then core_rst_n, ring_rst_n, ring_clk, ring_in\_, ring_out\_, scan_en,
-       scan_mode, scan_in, scan_out
-     - West of the centre, M5 and M7
+     - ring_in_data, ring_in_valid, ring_out_data, ring_out_valid, ring_clk, ring_rst_n, core_rst_n, scan_en,
+       scan_mode, scan_in, scan_out (58)
+     - M5, M7
+     - x = 117.996 to 120.972, below the ring node
+   * - South-west corner
+     - core_clk
+     - M7
+     - x = 1.040
    * - Top
-     - VDD and VSS
-     - M9 straps over the whole block
+     - VDD, VSS
+     - M9
+     - 24 straps each, 1.6 um wide, every 12 um from x = 4.36 (VSS) and x = 6.96 (VDD)
 
-Signals use M1 to M7 only. M8 and M9 carry the block's power grid, and the parent connects to the M9 straps. The
-block meets a static IR drop of 3% per rail measured from its own M9 pins with 4 mW on every SRAM. The parent's
-grid drop adds to it, so the controller's budget must leave the block its share.
+Keep-outs
+=========
+
+The abstract blocks M1 to M9 over the whole die, so the controller routes nothing across the block. It reaches
+the block only at its pins. The west and east pins face the neighbours across the channel between them, and the
+south pins should be reached from the south. Nothing of the controller may be placed inside the die, and the
+block needs no halo of its own, since its rows end 2.16 um inside the die edge and its pins are drawn from the
+edge inwards.
+
+Clocks
+======
+
+core_clk enters at the south-west corner, where the controller's spine arrives. The tree is the block's own
+and is built in SLVT cells. A root buffer at the corner drives a trunk north along the westmost logic column to
+the central channel, a second buffer there drives a spine east to a buffer at the die centre, and that buffer
+drives one tap for each lane pair. Each tap feeds its lanes' clock gates and a buffer for the ungated registers
+near it. Below each gate the tree tool builds a balanced leaf tree, and each SRAM takes its clock from its own
+buffer on the leaf level of its lane's tree. Branches that come out early get delay buffers ahead of their root,
+so that the whole tree ends near one insertion delay. The trunk and spine use double spacing on M5 to M7.
+
+The controller must balance the block's core_clk pin against its neighbours on the same spine with the
+following figures. They are late arrivals at the register and SRAM clock pins of the finished layout with
+extracted parasitics, as the block's flow reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - core_clk, registers and SRAMs
+     - Base, SS
+     - Base, FF
+     - Drop, SS
+     - Drop, FF
+   * - Earliest (ps)
+     - 280.5
+     - 190.7
+     - 292.3
+     - 199.9
+   * - Mean (ps)
+     - 311.0
+     - 206.9
+     - 312.5
+     - 209.4
+   * - Latest, the insertion delay (ps)
+     - 331.1
+     - 222.1
+     - 332.4
+     - 220.0
+   * - Skew (ps)
+     - 50.6
+     - 31.4
+     - 40.1
+     - 20.2
+
+The specification's limits are 380 ps of insertion and 60 ps of skew at SS. The mean arrival is the one to
+balance, because the port budgets count from it. The two revisions differ by 1.5 ps at SS, so either revision
+drops into the same place without rebalancing.
+
+ring_clk enters on the south edge below the ring node and drives 128 registers through a two-level tree, with
+73 ps of insertion and 2 ps of skew at SS and 43 ps and 3 ps at FF (base). It is asynchronous to core_clk, and
+its port budgets also count from its own mean arrival. Both clocks must run while their reset is asserted.
+
+Port budgets
+============
+
+Every output is driven by a flop, and every input goes into a flop in its first stage. The budgets count from
+the mean clock arrival at the block's registers. The controller's share is the external delay below, and the
+block's share is the rest of the period less 30 ps of setup uncertainty. Hold is checked with 0 ps of external
+delay and 10 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 20 20
+
+   * - Ports
+     - Clock
+     - Mode
+     - Controller's share (ps)
+     - Block's share (ps)
+   * - raw\_ and tok\_, with raw_tready, tok_tready and tok_lane_ready
+     - core_clk
+     - func
+     - 380
+     - 542
+   * - out\_, with out_tready
+     - core_clk
+     - func
+     - 475
+     - 447
+   * - ring_in\_ and ring_out\_
+     - ring_clk
+     - func
+     - 2,250
+     - 2,720
+   * - scan_in and scan_out of chains 0 to 14, scan_en, the streams and core_rst_n
+     - core_clk
+     - shift
+     - 2,000
+     - 7,970
+   * - scan_in[15], scan_out[15], the ring ports and ring_rst_n
+     - ring_clk
+     - shift
+     - 2,000
+     - 7,970
+
+In functional mode scan_in and scan_out take the west streams' budget of 380 ps. The SDC models each input as
+driven by a BUFx2_ASAP7_75t_R and each output as loaded with 5 fF. In functional mode the two reset pins are
+bounded to one core period from the pin, with clock latency ignored and no hold check, because each enters a
+synchronizer. In shift they are timed as the other ports, since scan_mode passes them straight to the flops.
+
+Resets
+======
+
+core_rst_n and ring_rst_n are asynchronous and active low, one for each clock domain, and each is synchronized
+by two flops inside the block. Each must be held low for at least four cycles of its clock and may be asserted
+alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - What it does
+     - Hold-off after it ends
+   * - core_rst_n
+     - Loses every chunk in flight and empties the token queues. The ready and valid outputs are low by the third
+       core_clk edge after the fall. The ring node keeps working, and CORE_READY reads 0
+     - Counting edge 1 as the first edge with the pin sampled high, no transfer completes before edge 6, and
+       raw_tready, tok_tready and tok_lane_ready are high in the cycle after edge 6 at the latest
+   * - ring_rst_n
+     - Drops frames passing through the node and returns CONTROL to 0. Compression goes on
+     - The node works from edge 3 and takes the first frame that starts after it has sampled ring_in_valid low
+
+The match finder and the DMA engine must share core_rst_n with the block, because the lane rotation and the chunk
+numbers restart at a core reset. A core reset cuts an output stream without its end marker, so the DMA engine
+must drop a stream that is open when the reset comes. In scan_mode the synchronizers are bypassed and the reset
+pins act directly.
 
 Match finder
 ============
@@ -113,31 +245,74 @@ DMA engine
 
 The DMA engine takes an AXI4-Stream of 16-byte beats and may hold out_tready low for any time. Each LZMA2 stream
 ends on a beat with out_tlast, whose out_tkeep marks the valid bytes from byte 0, and the next stream starts on a
-new beat. A core reset cuts a stream without its end marker, so the DMA engine must drop a stream that is open
-when the reset comes.
+new beat.
 
 Register ring
 =============
 
-The block is one node of the controller's daisy-chained register ring. Nodes are addressed by hop count: the
-first node after the master is reached with HOP = 0 in the frame's command byte, the next with HOP = 1, and so
-on. Every node forwards each byte one ring_clk cycle later and lowers HOP in frames that are not for it, and the
-addressed node sets DONE. A frame that comes back to the master with DONE = 0 was addressed beyond the end of
-the ring. Frames must be separated by at least one idle cycle. A ring reset drops the frames passing through the
-node, so the master should repeat a frame that does not come back within the ring's length plus a few cycles.
+The block is one node of the controller's daisy-chained register ring, 8 bits wide with a valid. Nodes are
+addressed by hop count: the first node after the master is reached with HOP = 0 in the frame's command byte,
+the next with HOP = 1, and so on. Every node forwards each byte one ring_clk cycle later and lowers HOP in
+frames that are not for it, and the addressed node sets DONE. A frame that comes back to the master with
+DONE = 0 was addressed beyond the end of the ring.
 
-Test
+A frame is an unbroken run of valid bytes, and frames must be separated by at least one idle cycle. A ring reset
+drops the frames passing through the node, so the master should repeat a frame that does not come back within
+the ring's length plus a few cycles. The frame format and the register map are in the interface document's
+Register ring section.
+
+Scan
 ====
 
-scan_en and scan_mode must be 0 in function. There are 16 chains on scan_in and scan_out. Chains 0 to 14 shift on
-core_clk and chain 15 on ring_clk, and every clock gate opens while scan_en is 1.
+Scan shift runs both clocks at 100 MHz with scan_en and scan_mode high. scan_en opens every clock gate and
+selects the scan input of every flop, and scan_mode passes both reset pins straight to the flops. In function
+both must be 0. There are 16 chains. Chains 0 to 14 shift on core_clk and chain 15, which holds the ring node's
+flops alone, on ring_clk, so no chain crosses between the clocks.
 
-Views and revisions
-===================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-The Makefile builds the hand-off views of each revision: GDS, LEF abstract, Liberty timing views at the slow and
-fast corners, netlist, SPEF and SDC. There are two revisions in the same outline with the same pins and the same
-clock entry. The base codes literal, match, short-rep and rep0 tokens, and the drop adds rep1 to rep3. The
-REVISION register reads 1 for the base and 2 for the drop. The match finder may send rep1 to rep3 tokens only to
-the drop, because the base sends such a chunk stored and counts it as bad. A pin comparison of the two LEF views
-shows that no pin moved, so either revision drops into the same place in the controller.
+   * - Chains
+     - Base, flops each
+     - Drop, flops each
+   * - 0 to 13, core_clk
+     - 1,006
+     - 1,025
+   * - 14, core_clk
+     - 997
+     - 1,019
+   * - 15, ring_clk
+     - 128
+     - 128
+
+The kit's scan flop has only an inverted output, so a chain inverts its data once for each flop and each
+inverter on it. In the base, chain 14 shifts out the inverse of what went in and the others shift it out
+unchanged. In the drop, chains 0 to 14 invert and chain 15 does not. ``make scan-check`` lists each chain's
+length, inversions and clock from the finished netlist, and shifts a pattern through every chain in simulation.
+
+Power
+=====
+
+The block's supply pins are the M9 straps of VDD and VSS across the whole die, and the controller joins them
+from above. The grid inside runs M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps.
+
+On the workload run the block takes 200.7 mW (base) and 202.0 mW (drop) at TT. Of this, 166.4 mW is what the
+SRAMs' typical-only timing view gives for 24 SRAMs, and 34 to 36 mW is the standard cells, of which 10 to 11 mW
+is the clock tree and 3.3 mW leakage. The static drop analysis takes the standard cells at the workload's power
+and each SRAM at 4 mW, as the specification says.
+
+The static drop inside the block, with every M9 strap fed, is 0.42% (2.9 mV, base) and 0.39% (2.7 mV, drop) of
+the supply on the worse rail. These are estimates, because the SRAM view is typical-only and its current is
+spread evenly. The drops of the block and of the controller's grid add, so we give the block 1% of the 3% in the
+specification and leave the controller 2% from its bumps to the block's M9 pins. Two copies side by side draw
+twice the current from the same part of the controller's grid.
+
+Two copies on the controller
+============================
+
+Both copies are the same revision and keep orientation R0. Mirroring would move the west and east streams or
+the south pins to the wrong side, and the clock entry away from the spine. Each copy is a node of its own on the
+register ring, one hop apart if they are neighbours, and each has its own 16 scan chains, so the controller's
+test plan sees 32. Each copy has its own core_rst_n shared with its match finder and DMA engine, and the two
+core_clk pins are balanced to the spine with the figures above.

@@ -270,39 +270,54 @@ Clocks
 
 core_clk enters at the south-west corner and the tree is our own. A buffered trunk runs up the westmost logic
 column to the channel, a spine runs east along the channel with a tap for each lane pair, and the tool's leaf
-trees hang below each lane's clock gate. Trunk and spine use a non-default rule of double width and spacing.
-The tree uses LVT cells, and SLVT only where a stage needs it, counted in the 25% cap. The RAM clock pins are
-taken off before tree synthesis and hung on leaf-depth branches of their lane's tree afterwards, so that RAMs
-and flops get their clock at the same time. The insertion budget at SS is as follows (estimates).
+trees hang below each lane's clock gate. Trunk and spine use a non-default rule of double spacing. The RAM
+clock pins are taken off before tree synthesis and hung on leaf-depth branches of their lane's tree afterwards,
+so that RAMs and flops get their clock at the same time. The insertion budget at SS was planned as follows
+(estimates), with the measured figures of the finished base beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Stage
      - Budget (ps)
+     - Base, r09 (ps)
    * - Port, root buffer and trunk up the west side to the channel (about 90 um)
      - 100
+     - 78
    * - Spine along the channel to the farthest lane pair tap (about 200 um)
      - 90
-   * - Tap into the lane column
+     - 51
+   * - Tap into the lane column, with one delay buffer that levels the branch
+     - 60
      - 60
    * - Clock gate
      - 35
-   * - Leaf levels
+     - 28
+   * - Leaf levels, three below the gate
      - 85
-   * - Total, against the 380 ps limit
+     - 103
+   * - Latest arrival, against the 380 ps limit
      - 370
+     - 320 on this path, 331.1 at the latest pin
+
+The measured column follows one path of the sign-off's slow corner, to a range coder register of lane 2. The
+first tree was built in LVT and ended at 377.2 ps on the base (r06), with the leaf levels below the clock
+gates taking most of it. All tree cells are now SLVT. They are about 1% of the cells, and the SLVT share of the
+finished base is 11.6% against the cap of 25%. The insertion fell to 331.1 ps on the base and 332.4 ps on the
+drop, and skew is 50.6 ps and 40.1 ps. What limits the insertion now is the leveling: a branch is raised to the
+latest branch's mean arrival in steps of one BUFx4 (25 to 33 ps), so the tree ends near the slowest gate's
+branch, which has three leaf levels below the gate.
 
 The skew limit is 60 ps over flops and RAM clock pins. ring_clk enters on the south edge below the ring node and
-feeds its small tree of about 150 flops (estimate). It has no insertion target, and its port budgets count from
+feeds its small tree of 128 flops. It has no insertion target, and its port budgets count from
 the mean clock arrival, so its insertion does not enter them.
 
 Clock gating
 ------------
 
 There is one ICG cell (ICGx1_ASAP7_75t_R) per lane and one for the packer, and no clock path passes more than
-one gate. Synthesis infers no further gates. A lane's gate is enabled while the lane holds a chunk, while a load
+one gate. The clock tree stage sizes each of them to ICGx4 in SLVT, since each drives about 1,500 registers. Synthesis infers no further gates. A lane's gate is enabled while the lane holds a chunk, while a load
 beat, a token or a pop is under way and while its token queue is not empty. Every gate is also opened by the
 synchronized reset, because every register resets synchronously and would otherwise miss a reset behind a
 closed gate. The SE pin is driven by scan_en.
@@ -656,7 +671,7 @@ planned size.
      - 15,209
      - 15,497
 
-The figures are those of the release run r08 (synthesized cells from the sign-off command's size check, N and
+The figures are those of the release run r09 (synthesized cells from the sign-off command's size check, N and
 the registers from the placement report). They are the same as in r05, since neither the RTL nor the stages up
 to placement changed after that run.
 
