@@ -43,8 +43,10 @@ Views
        register at the tree's mean arrival
      - The block's own timing in the controller's flat runs
 
-The two revisions have the same LEF outline, pins and supply straps. ``make pins`` compares the finished
-layouts of both and reports every pin and the die the same (r09: 433 pins).
+The timing models leave out the constraints' exceptions that name -through or -to points, such as the bounds
+on the clock-domain crossings, so they can be tighter than the block's own timing but never looser. The two
+revisions have the same LEF outline, pins and supply straps. ``make pins`` compares the finished
+layouts of both and reports every pin and the die the same (r09: 432 pins, the two supplies included).
 
 Pins
 ====
@@ -72,7 +74,7 @@ edge. Signals use M1 to M7 only.
      - y = 92.364 to 100.368
    * - South
      - ring_in_data, ring_in_valid, ring_out_data, ring_out_valid, ring_clk, ring_rst_n, core_rst_n, scan_en,
-       scan_mode, scan_in, scan_out (58)
+       scan_mode, scan_in, scan_out (55)
      - M5, M7
      - x = 117.996 to 120.972, below the ring node
    * - South-west corner
@@ -88,8 +90,8 @@ Keep-outs
 =========
 
 The abstract blocks M1 to M9 over the whole die, so the controller routes nothing across the block. It reaches
-the block only at its pins. The west and east pins face the neighbours across the channel between them, and the
-south pins should be reached from the south. Nothing of the controller may be placed inside the die, and the
+the block only at its pins, from the match finder on the west, the DMA engine on the east, and the ring, reset
+and test wiring on the south. Nothing of the controller may be placed inside the die, and the
 block needs no halo of its own, since its rows end 2.16 um inside the die edge and its pins are drawn from the
 edge inwards.
 
@@ -97,7 +99,7 @@ Clocks
 ======
 
 core_clk enters at the south-west corner, where the controller's spine arrives. The tree is the block's own
-and is built in SLVT cells. A root buffer at the corner drives a trunk north along the westmost logic column to
+and is built in SLVT cells, apart from the LVT delay buffers that level its branches. A root buffer at the corner drives a trunk north along the westmost logic column to
 the central channel, a second buffer there drives a spine east to a buffer at the die centre, and that buffer
 drives one tap for each lane pair. Each tap feeds its lanes' clock gates and a buffer for the ungated registers
 near it. Below each gate the tree tool builds a balanced leaf tree, and each SRAM takes its clock from its own
@@ -149,7 +151,8 @@ its port budgets also count from its own mean arrival. Both clocks must run whil
 Port budgets
 ============
 
-Every output is driven by a flop, and every input goes into a flop in its first stage. The budgets count from
+Every output is driven by a flop, and every input is registered in the block's first stage, through a few gates
+at most (out_tready, for example, selects the output skid buffer's next data). The budgets count from
 the mean clock arrival at the block's registers. The controller's share is the external delay below, and the
 block's share is the rest of the period less 30 ps of setup uncertainty. Hold is checked with 0 ps of external
 delay and 10 ps of uncertainty.
@@ -311,8 +314,8 @@ twice the current from the same part of the controller's grid.
 Two copies on the controller
 ============================
 
-Both copies are the same revision and keep orientation R0. Mirroring would move the west and east streams or
-the south pins to the wrong side, and the clock entry away from the spine. Each copy is a node of its own on the
-register ring, one hop apart if they are neighbours, and each has its own 16 scan chains, so the controller's
-test plan sees 32. Each copy has its own core_rst_n shared with its match finder and DMA engine, and the two
-core_clk pins are balanced to the spine with the figures above.
+Both copies should be of one revision, and both keep orientation R0. Mirroring would move the west and east
+streams or the south pins to the wrong side, and the clock entry away from the spine. Each copy is a node of its
+own on the register ring, one hop apart if they are neighbours, and each has its own 16 scan chains, so the
+controller's test plan sees 32. Each copy has its own core_rst_n shared with its match finder and DMA engine,
+and the two core_clk pins are balanced to the spine with the figures above.

@@ -303,7 +303,7 @@ so that RAMs and flops get their clock at the same time. The insertion budget at
 
 The measured column follows one path of the sign-off's slow corner, to a range coder register of lane 2. The
 first tree was built in LVT and ended at 377.2 ps on the base (r06), with the leaf levels below the clock
-gates taking most of it. All tree cells are now SLVT. They are about 1% of the cells, and the SLVT share of the
+gates taking most of it. All tree cells but the leveling BUFx4 are now SLVT. They are about 1% of the cells, and the SLVT share of the
 finished base is 11.6% against the cap of 25%. The insertion fell to 331.1 ps on the base and 332.4 ps on the
 drop, and skew is 50.6 ps and 40.1 ps. What limits the insertion now is the leveling: a branch is raised to the
 latest branch's mean arrival in steps of one BUFx4 (25 to 33 ps), so the tree ends near the slowest gate's
@@ -559,7 +559,7 @@ the non-common part of the tree (about 85 ps inside a lane) costs about 9 ps mor
    * - Worst setup and hold slack of the routed block
      - 
      - 
-     - +40.7 ps setup at SS, +4.3 ps hold at FF, extracted (run r05)
+     - +39.3 ps (base) and +43.0 ps (drop) setup at SS, +12.2 ps and +12.7 ps hold at FF, at sign-off (run r09)
 
 The ports count from the mean clock arrival at their registers, which leaves the following for the path inside
 the block.

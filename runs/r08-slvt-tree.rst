@@ -86,8 +86,8 @@ into this run:
 
 The worst hold at FF is now a scan link inside lane 4 (``u_seq.u_literal_fifo.entries[0][21]`` to
 ``u_seq.fetch_left[4]``, SI pin), where two leaf clusters of the same gate differ by 35 ps. The worst setup at
-SS on the base is now the input out_tready into the output skid buffer (+39.3 ps), and on the drop it is again
-the range coder's bound multiply (+43.0 ps).
+SS on the base is now the input out_tready into the output skid buffer (+39.3 ps), and on the drop the
+sequencer's split of a probability index into its RAM row (+43.0 ps).
 
 The layout repeats exactly. The base was built a second time from synthesis in another folder at four threads,
 and every stage's DEF and the final netlist were byte for byte the same as those that were signed off here.

@@ -127,3 +127,23 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 12,796 cells, 55,267 die
+   * - r09
+     - e4ac437
+     - base
+     - release sign-off, PASS
+     - +39.3 (sign-off)
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,549 cells, 55,267 die
+   * - r09
+     - e4ac437
+     - drop
+     - release sign-off, PASS
+     - +43.0 (sign-off)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 12,796 cells, 55,267 die
