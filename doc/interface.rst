@@ -6,7 +6,8 @@ Ardara-LZE takes the raw bytes and match tokens of 4 KiB chunks from the match f
 range-codes every chunk in one of ``LANES`` lanes (8 by default, 4 to 9 allowed) and sends a byte-aligned LZMA2
 stream to the DMA engine on its east edge. A register ring on the south edge carries control and status. The
 base and the drop revision have the same ports and registers. The drop codes rep1 to rep3 tokens, which the base
-treats as errors.
+treats as errors. Release 1.1 is the ECO 1 revision of each, with the same ports and two more registers (ECO and
+CHUNKS_FALLBACK).
 
 Ports
 =====
@@ -604,6 +605,11 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - RO
      - 0
      - Sticky. Bit 0 TOKEN_OVERRUN, bit 1 BAD_CHUNK, bit 2 BAD_DEST, bit 3 RAW_OVERRUN
+   * - 0x06
+     - ECO
+     - RO
+     - 0 or 1
+     - ECO level. 0 in release 1.0, where the address is unknown, and 1 in the ECO 1 revisions
    * - 0x08
      - CHUNKS_IN
      - RO
@@ -629,6 +635,25 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - RO
      - 0
      - Token overruns, tokens with a bad tok_tdest and raw overruns
+   * - 0x0D
+     - CHUNKS_FALLBACK
+     - RO
+     - 0
+     - ECO 1 revisions only (reads 0 in release 1.0). Chunks sent stored that were neither bad nor STORE_ALL
+       chunks
+
+REVISION keeps its values in every release, so firmware that enables rep1 to rep3 on REVISION = 2 works on the
+ECO revisions too. Firmware tells the releases apart by ECO, and reads CHUNKS_FALLBACK only where ECO is 1 or more.
+
+A chunk sent stored is counted in CHUNKS_STORED for one of three reasons: it is bad, it was a STORE_ALL chunk, or
+it fell back to the stored form because its lane stopped coding or its coded form was not strictly shorter than
+the stored form (see the store rule). In the ECO 1 revisions CHUNKS_FALLBACK counts the third kind alone, at the
+same point as CHUNKS_STORED, so CHUNKS_STORED = CHUNKS_BAD + STORE_ALL chunks that were not bad +
+CHUNKS_FALLBACK between core resets (modulo 65,536). A bad STORE_ALL chunk counts as bad and not as a fallback.
+The packer decides a chunk's form, so a chunk whose lane finished coding but whose coded form with its header is
+not shorter than the stored form counts as a fallback. For example, the first chunk of a stream with S = 4,096
+and C = 4,093 is coded by its lane (C + 2 < S), but goes out stored since C + 6 is not less than S + 3, and counts
+one in CHUNKS_STORED and one in CHUNKS_FALLBACK.
 
 STORE_ALL and CLEAR_ERRORS reach the core through two-flop synchronizers. CLEAR_ERRORS is a level: while the core
 sees it at 1, ERRORS is held at 0 and errors that occur are not recorded. The counters are not affected by it.
@@ -642,7 +667,7 @@ end marker has been sent.
 Snapshot
 --------
 
-STATUS bits 2:1, ERRORS and the counters reach the ring through a snapshot. The core loads them into held
+STATUS bits 2:1, ERRORS and the counters (CHUNKS_FALLBACK included) reach the ring through a snapshot. The core loads them into held
 registers and raises a request, the ring side takes the held data two ring_clk edges after the request rises
 and raises an acknowledge, the core drops the request and the ring side drops the acknowledge. Then the cycle
 repeats. A read returns the last completed snapshot, so it lags the core. A value that has stayed unchanged in
