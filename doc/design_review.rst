@@ -4,8 +4,8 @@ Ardara-LZE design review
 
 The plan was checked before design work by working concrete cases through it, and the faults that could be
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
-way (R1 to R3). Tests are named by their testbench run (``+test=NAME``), and layout checks by the run records
-that hold them.
+way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5). Tests are named by their
+testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,41 @@ that hold them.
      - low
      - The lanes code pos_state from the position inside the chunk, and the load bus carries no offset.
      - Model tests (a chunk coded at each offset gives the same bytes, and every stream decodes)
+   * - E1
+     - REVISION carrying the ECO level (0x0011, 0x0012) sends the bench's reps run down the drop's case for the
+       ECO base, and firmware that enables rep1 to rep3 on REVISION = 2 would leave them off on the ECO drop.
+     - high
+     - REVISION keeps 1 and 2. The ECO level is a register of its own at 0x06, which release 1.0 reads as 0.
+     - fallback, ring and core_reset on both ECO revisions (REVISION, ECO and CHUNKS_FALLBACK read), reps (its
+       case chosen by REVISION)
+   * - E2
+     - A sign-off configuration that names release 1.0's design file compares the patched layout with the
+       released RTL (rtl check) and the released bench (REVISION read, gate simulation), and cannot pass.
+     - high
+     - Each ECO revision has its own design file, made by make from the patched copy, and its own sign-off
+       configuration with the same limits.
+     - Sign-off of lze-eco-base and lze-eco-drop (rtl, equiv, bench and gatesim on the patched RTL and bench)
+   * - E3
+     - A STORE_ALL chunk reaches the packer's record as stored and not bad, exactly like a stopped chunk, and a
+       lane's coded verdict differs from the packer's for the first chunk of a stream with 4,093 coded bytes of
+       4,096. A new field in the middle of the record would rename about 136 released registers and fail the
+       frozen placement and clock tree.
+     - high
+     - The lane's STORE_ALL bit travels with its status (bit 29) to the packer's record (bit 71), both at the
+       top, and the packer counts a fallback from its own verdict.
+     - fallback (the 4,096 and 4,093 first chunk, stopped chunks, STORE_ALL, bad and bad STORE_ALL chunks),
+       frozen placement and clock tree in the ECO sign-off
+   * - E4
+     - A wrap of a 16-bit chunk counter needs about two million core cycles, 26 times the workload run.
+     - low
+     - The wrap is tested on the status block alone.
+     - ``make ECO=1 status-wrap`` (65,539 fallback pulses, then a core reset), which fails with the counter
+       made to saturate (sign-off faults)
+   * - E5
+     - The default eight-thread flow gives another layout than the recorded four-thread one, and the thread
+       count is not a stage input, so a start database built by a plain ``make finish`` would fail the hash
+       check.
+     - medium
+     - The ECO stage builds its start database at four threads and refuses one whose DEF hash differs from the
+       recorded one.
+     - Run r10 (a start database built at eight threads refused), ``make signoff``
