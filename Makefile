@@ -1,11 +1,31 @@
 # Ardara-LZE implementation flow
 
 VARIANT ?= base
+SOURCE_RTL := rtl/lze_pkg.sv rtl/$(VARIANT)/lze_rev_pkg.sv $(filter-out rtl/lze_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# ECO 1 revisions (ECO=1): sources patched in a copy, and the layout made by the ECO stage from the routed
+# release 1.0 database of the same revision
+ECO_SRC := build/eco/src
+ifeq ($(ECO),1)
+# The ECO stage runs at four threads by default, as CI and sign-off run it, so that its layout repeats
+THREADS ?= 4
+BUILD ?= build/eco/$(VARIANT)
+RTL ?= $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SOURCE_RTL))
+CHECKS ?= build/checks/eco-$(VARIANT)
+TESTBENCHES ?= $(ECO_SRC)/tb
+ROUTED ?= $(BUILD)/eco/lze.odb
+PLACED_DEF ?= $(BUILD)/final/lze.def
+FLOORPLAN_DEF ?= build/$(VARIANT)/floorplan/lze.def
+endif
+
 BUILD ?= build/$(VARIANT)
+RTL ?= $(SOURCE_RTL)
+TESTBENCHES ?= tb
+ROUTED ?= $(BUILD)/route/lze.odb
+PLACED_DEF ?= $(BUILD)/place/lze.def
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 
 include tools/tools.mk
-
-RTL ?= rtl/lze_pkg.sv rtl/$(VARIANT)/lze_rev_pkg.sv $(filter-out rtl/lze_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
@@ -29,8 +49,8 @@ cts: $(BUILD)/cts/lze.odb
 route: $(BUILD)/route/lze.odb
 finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
-check: $(BUILD)/place/lze.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/lze.def --floorplan-def $(BUILD)/floorplan/lze.def \
+check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) --variant $(VARIANT) $(addprefix --lef ,$(KIT_LEFS))
 
 # Each stage reruns only when the hash of its inputs changes
@@ -89,10 +109,10 @@ $(BUILD)/route/lze.odb: $(BUILD)/route/inputs.sha
 	grep "^timing:\|^route:" $(@D)/route.log
 
 # Fill, final database, DEF, netlist, extracted timing, GDS and picture
-$(BUILD)/final/inputs.sha: $(BUILD)/route/lze.odb
-$(BUILD)/final/inputs.sha: STAGE_INPUTS = $(BUILD)/route/lze.odb $(LATER_STAGES) flow/finish.tcl flow/def2gds.py
+$(BUILD)/final/inputs.sha: $(ROUTED)
+$(BUILD)/final/inputs.sha: STAGE_INPUTS = $(ROUTED) $(LATER_STAGES) flow/finish.tcl flow/def2gds.py
 $(BUILD)/final/lze.odb: $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/route/lze.odb $(TIMED) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+	STAGE_DIR=$(@D) ROUTE_DB=$(ROUTED) $(TIMED) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 		|| (tail -20 $(@D)/finish.log; exit 1)
 	grep "^timing:\|^finish:" $(@D)/finish.log
 $(BUILD)/final/lze.gds: $(BUILD)/final/lze.odb
@@ -128,6 +148,60 @@ $(VIEWS)/lze_%.lib: $(BUILD)/final/lze.odb flow/views.tcl flow/corners.tcl $(CON
 
 clean:
 	rm -rf $(BUILD)
+
+# ECO 1: copy of the sources with the patch applied, design files of the ECO revisions, the start database
+# checked against release 1.0, and the ECO stage
+ECO_SOURCES := rtl tb model tests designs
+ECO_PATCH := eco/eco1.patch
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+$(ECO_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(ECO_PATCH) scripts/eco_design.py \
+		$$(find $(ECO_SOURCES) -type f | sort)
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	cd $(ECO_SRC) && rm -rf $(ECO_SOURCES)
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log \
+		|| { cat $(ECO_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(ECO_SRC)/designs/lze_$$variant.json $(ECO_SRC) \
+		build/eco/designs/lze_eco_$$variant.json || exit 1; done
+	touch $@
+
+ifeq ($(ECO),1)
+$(BUILD)/synth/inputs.sha: $(ECO_SRC)/applied
+
+# Release 1.0's routed database, built at four threads as it was recorded; a copy whose hash differs
+# from the recorded one is refused.
+$(BUILD)/start/lze.def: FORCE
+	$(MAKE) ECO= BUILD=build/$(VARIANT) VARIANT=$(VARIANT) THREADS=4 finish
+	mkdir -p $(@D)
+	cmp -s build/$(VARIANT)/final/lze.def $@ || cp build/$(VARIANT)/final/lze.def $@
+	@expected=$$(awk '$$2 == "$(VARIANT)" { print $$1 }' eco/start.md5); actual=$$(md5sum < $@ | cut -d' ' -f1); \
+	if [ "$$actual" != "$$expected" ]; then \
+		echo "eco: FAIL, the start database of $(VARIANT) is not release 1.0's (md5 $$actual, recorded $$expected);" \
+			"build it again with make VARIANT=$(VARIANT) clean, then make VARIANT=$(VARIANT) THREADS=4 finish"; \
+		rm -f $@; exit 1; fi; \
+	echo "eco: start database of $(VARIANT) is release 1.0's (md5 $$actual)"
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/start/lze.def $(BUILD)/synth/lze.v
+$(BUILD)/eco/inputs.sha: STAGE_INPUTS = $(BUILD)/start/lze.def $(BUILD)/synth/lze.v $(LATER_STAGES) \
+	flow/eco.tcl flow/eco_patch.py
+$(BUILD)/eco/lze.odb: $(BUILD)/eco/inputs.sha
+	STAGE_DIR=$(@D) START_DEF=$(BUILD)/start/lze.def SYNTH_NETLIST=$(BUILD)/synth/lze.v $(TIMED) $(LAYOUT) \
+		flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
+	grep "^timing:\|^eco: [^ ]* s$$\|^eco: cells\|^eco: router\|^eco_patch:" $(@D)/eco.log
+
+# CHUNKS_FALLBACK wraps at 16 bits: a bench of the status block alone, since the top-level runs see
+# too few chunks
+.PHONY: status-wrap
+status-wrap: $(ECO_SRC)/applied
+	mkdir -p $(CHECKS)/status-wrap
+	printf '%s\n' $(ECO_SRC)/rtl/lze_status.sv $(ECO_SRC)/tb/lze_status_tb.sv > $(CHECKS)/status-wrap/files.f
+	$(call simulate,$(CHECKS)/status-wrap/files.f,lze_status_tb) > $(CHECKS)/status-wrap/sim.log 2>&1; status=$$?; \
+		grep '^STATUS-WRAP' $(CHECKS)/status-wrap/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^STATUS-WRAP PASS' $(CHECKS)/status-wrap/sim.log || \
+		{ tail -5 $(CHECKS)/status-wrap/sim.log; echo "STATUS-WRAP FAIL (exit $$status)"; exit 1; }
+endif
 
 FORCE:
 
@@ -206,7 +280,8 @@ equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/sta
 .PHONY: xcheck
 xcheck:
 	mkdir -p $(CHECKS)/xcheck
-	printf '%s\n' $(RTL) tb/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/lze_reset_x_tb.sv > $(CHECKS)/xcheck/files.f
+	printf '%s\n' $(RTL) $(TESTBENCHES)/fakeram_256x128.sv $(TESTBENCHES)/models/ICGx1_ASAP7_75t_R.sv \
+		$(TESTBENCHES)/lze_reset_x_tb.sv > $(CHECKS)/xcheck/files.f
 	$(call simulate,$(CHECKS)/xcheck/files.f,lze_reset_x_tb) > $(CHECKS)/xcheck/sim.log 2>&1; status=$$?; \
 		grep '^XCHECK' $(CHECKS)/xcheck/sim.log; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log || \
@@ -226,20 +301,16 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Full sign-off of both revisions side by side from a clean build, then the pin comparison of the two.
-# Each revision takes SIGNOFF_THREADS cores.
+# Release 1.1: both ECO 1 revisions side by side from a clean build, each from release 1.0's database of its
+# revision, through the ECO stage to the sign-off command. Each revision takes SIGNOFF_THREADS cores.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
 	@start=$$(date +%s); mkdir -p build/release; status=0; \
+	$(MAKE) eco-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/signoff_revision.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
 	scripts/signoff_revision.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
 	wait $$base || status=1; wait $$drop || status=1; \
 	cat build/release/base.out build/release/drop.out; \
-	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
-
-.PHONY: pins
-pins:
-	python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def

@@ -32,9 +32,10 @@ def main():
     parser.add_argument("--variant", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--route-log", help="log of the stage that routed, if not the routing stage's")
     args = parser.parse_args()
     stage = Path(args.build) / args.variant
-    route_log = stage / "route" / "route.log"
+    route_log = Path(args.route_log) if args.route_log else stage / "route" / "route.log"
     finish_log = stage / "final" / "finish.log"
 
     figures = {
