@@ -191,6 +191,14 @@ $(BUILD)/eco/lze.odb: $(BUILD)/eco/inputs.sha
 		flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^timing:\|^eco: [^ ]* s$$\|^eco: cells\|^eco: router\|^eco_patch:" $(@D)/eco.log
 
+# Sign-off configuration of the ECO revision. Once the ECO stage has run, its frozen exceptions are the
+# registers added and the gates swept that the stage's patch report lists.
+.PHONY: eco-config
+eco-config:
+	@mkdir -p build/eco/signoff; report=""; \
+	if [ -f $(BUILD)/eco/patch.rpt ]; then report="--report $(BUILD)/eco/patch.rpt"; fi; \
+	python3 scripts/eco_config.py signoff/lze_eco.toml.in $(VARIANT) build/eco/signoff/lze_eco_$(VARIANT).toml $$report
+
 # CHUNKS_FALLBACK wraps at 16 bits: a bench of the status block alone, since the top-level runs see
 # too few chunks
 .PHONY: status-wrap
@@ -286,6 +294,11 @@ xcheck:
 		grep '^XCHECK' $(CHECKS)/xcheck/sim.log; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log || \
 		{ grep -m5 'ERROR' $(CHECKS)/xcheck/sim.log; echo "xcheck: FAIL (exit $$status)"; exit 1; }
+
+# The checks of an ECO revision read the patched copy
+ifeq ($(ECO),1)
+xcheck $(EQUIV_DIR)/in/reference.v: $(ECO_SRC)/applied
+endif
 
 # The README's picture of the routed base, made smaller
 doc/layout.png: build/base/final.png

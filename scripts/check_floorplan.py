@@ -72,7 +72,9 @@ class Def:
         for block in self.section(text, "NETS").split(";"):
             name = re.search(r"- (\S+)", block)
             if name:
-                self.nets[name.group(1)] = (re.findall(r"\( (\S+) (\S+) \)", block),
+                # Connections come before the first property; a routed DEF's points follow it
+                connections = re.split(r"\s\+\s", block, maxsplit=1)[0]
+                self.nets[name.group(1)] = (re.findall(r"\( (\S+) (\S+) \)", connections),
                                             re.findall(r"(?:ROUTED|NEW) (M\d+)", block))
         self.special = []
         for layer, width, points in re.findall(

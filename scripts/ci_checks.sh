@@ -25,11 +25,42 @@ function_group() {
         check function-$variant signoff run signoff/lze.toml -D variant=$variant \
             --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function-$variant
     done
+
+    # ECO 1 revisions: the patched copy's model tests, the status block's wrap and the benches
+    check eco-model python3 -m pytest -q build/eco/src/tests/test_model.py
+    check eco-status-wrap make ECO=1 status-wrap
+    check eco-reset-x make ECO=1 xcheck
+    for variant in base drop; do
+        check eco-config-$variant make ECO=1 VARIANT=$variant eco-config
+        check eco-function-$variant signoff run build/eco/signoff/lze_eco_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-eco-$variant
+    done
+}
+
+# The ECO stage of the base on its release 1.0 database, once that is built
+eco_flow_group() {
+    check eco-flow-base make ECO=1 VARIANT=base THREADS=4 finish
+    check eco-flow-results-base python3 scripts/check_flow.py --variant base --build build/eco \
+        --route-log build/eco/base/eco/eco.log
+    check eco-clocks-base make ECO=1 VARIANT=base clocks
+    check eco-vt-base make ECO=1 VARIANT=base vt
+    check eco-floorplan-base make ECO=1 VARIANT=base check
+    check eco-scan-base make ECO=1 VARIANT=base scan-check
+    check eco-equiv-base make ECO=1 VARIANT=base equiv
 }
 
 flow_group() {
     for variant in base drop; do
         check flow-$variant make VARIANT=$variant THREADS=4 finish
+        if [ $variant = base ]; then
+            eco_flow_group > $results/eco_flow.out 2>&1 &
+            eco_flow_pid=$!
+        else
+            # The drop's outline and pins against the base's, by the sign-off command's frozen check
+            check pins signoff run signoff/lze.toml -D variant=drop --only frozen -j 2 \
+                --out build/signoff/ci-frozen-drop > $results/pins.out 2>&1 &
+            pins_pid=$!
+        fi
         check flow-results-$variant python3 scripts/check_flow.py --variant $variant
         check clocks-$variant make VARIANT=$variant clocks
         check vt-$variant make VARIANT=$variant vt
@@ -39,12 +70,15 @@ flow_group() {
         check scan-$variant make VARIANT=$variant scan-check
         check equiv-$variant make VARIANT=$variant equiv
     done
+    wait $eco_flow_pid $pins_pid
+    cat $results/eco_flow.out $results/pins.out
 }
 
+# The patched copy of the ECO 1 revisions, which both groups read
+check eco-src make eco-src
 function_group > $results/function.out 2>&1 &
 function_pid=$!
 flow_group
-check pins python3 scripts/compare_pins.py build/base/final/lze.def build/drop/final/lze.def
 wait $function_pid
 cat $results/function.out
 

@@ -24,5 +24,9 @@ design["files"] = [in_copy(path) for path in design["files"]]
 design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [in_copy(path) for path in design["bench"]["data"]]
 design["model"] = in_copy(design["model"])
+
+# The bench reads its vectors below the project's root, so each run is told the copy's folder
+cases = in_copy("tests/cases")
+design["bench"]["plusargs"] = [f"{entry} +cases={cases}/" for entry in design["bench"]["plusargs"]]
 Path(args.output).parent.mkdir(parents=True, exist_ok=True)
 Path(args.output).write_text(json.dumps(design, indent=2) + "\n")

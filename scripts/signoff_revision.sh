@@ -1,5 +1,6 @@
 #!/bin/bash
-# Sign-off of one revision: build, hand-off views, own checks and the sign-off command, one line a step.
+# Sign-off of one ECO 1 revision: release 1.0's database, the ECO stage, hand-off views, own checks and the
+# sign-off command, one line a step.
 # Usage: scripts/signoff_revision.sh VARIANT THREADS [sign-off options]
 cd "$(dirname "$0")/.."
 variant=$1
@@ -23,22 +24,26 @@ step() {
     fi
 }
 
-# The layout flow runs at four threads, as in CI, so that the layout repeats exactly
-step flow make VARIANT=$variant THREADS=4 finish
-step views make VARIANT=$variant THREADS=$threads views
-step flow-results python3 scripts/check_flow.py --variant $variant
-step clocks make VARIANT=$variant clocks
-step vt make VARIANT=$variant vt
-step floorplan make VARIANT=$variant check
-step scan make VARIANT=$variant THREADS=$threads scan-check
-step equiv make VARIANT=$variant THREADS=$threads equiv
-step reset-x make VARIANT=$variant THREADS=$threads xcheck
-step signoff signoff run signoff/lze.toml -D variant=$variant -j $threads --out build/signoff/lze-$variant "$@"
+# Release 1.0's layout flow runs at four threads, as recorded, and so does the ECO stage
+step flow make ECO=1 VARIANT=$variant THREADS=4 finish
+step views make ECO=1 VARIANT=$variant THREADS=$threads views
+step flow-results python3 scripts/check_flow.py --variant $variant --build build/eco \
+    --route-log build/eco/$variant/eco/eco.log
+step clocks make ECO=1 VARIANT=$variant clocks
+step vt make ECO=1 VARIANT=$variant vt
+step floorplan make ECO=1 VARIANT=$variant check
+step scan make ECO=1 VARIANT=$variant THREADS=$threads scan-check
+step equiv make ECO=1 VARIANT=$variant THREADS=$threads equiv
+step reset-x make ECO=1 VARIANT=$variant THREADS=$threads xcheck
+step status-wrap make ECO=1 VARIANT=$variant THREADS=$threads status-wrap
+step config make ECO=1 VARIANT=$variant eco-config
+step signoff signoff run build/eco/signoff/lze_eco_$variant.toml -j $threads --out build/signoff/lze-eco-$variant "$@"
 grep "^SIGNOFF" $logs/signoff.log || echo "FAIL $variant signoff: no verdict line"
 
-# Result lines of the own checks
-for name in flow-results clocks vt floorplan scan equiv reset-x; do
-    grep -h "check_flow:\|^core_clk\|^ring_clk\|SLVT\|check_floorplan:\|^scan-check:\|^equiv: \(PASS\|FAIL\)\|^XCHECK" \
+# Result lines of the ECO stage and the own checks
+grep -h "^eco: start\|^eco_patch:\|^eco: cells\|^eco: [0-9]* s$" $logs/flow.log | sed "s/^/$variant flow: /"
+for name in flow-results clocks vt floorplan scan equiv reset-x status-wrap; do
+    grep -h "check_flow:\|^core_clk\|^ring_clk\|^vt_share:\|check_floorplan:\|^scan-check:\|^equiv: \(PASS\|FAIL\)\|^XCHECK\|^STATUS-WRAP" \
         $logs/$name.log | sed "s/^/$variant $name: /"
 done
 exit $status

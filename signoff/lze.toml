@@ -10,6 +10,13 @@ synth = "build/$variant/synth/lze.v"
 def = "build/$variant/final/lze.def"
 gds = "build/$variant/final/lze.gds"
 
+# Both revisions share one outline and pin map: each finished layout is held to the base's. For the base
+# this compares the layout with itself.
+[frozen]
+start = "build/base/final/lze.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the drop is built in the base's outline and pin map"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lze_func.sdc"]
