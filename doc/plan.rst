@@ -700,7 +700,8 @@ Two revisions are built from the same scripts in the same outline, with the same
        decisions. About 8% more logic was planned, no new pins or SRAMs
 
 The probability layout already holds the IsRepG1 and IsRepG2 groups, so the RAM contents and the floorplan are
-the same for both. ``make pins`` compares the pins of the two finished layouts and finds none moved.
+the same for both. The drop's sign-off holds its ports, pins, pin order and outline to the base's finished
+layout with the sign-off command's frozen check, which finds none moved.
 
 The rep1 to rep3 logic is complete in the drop. The token check keeps rep0 to rep3 for each lane (four 12-bit
 distances) and rotates them as the LZMA decoder does: a match pushes its distance in front of rep0 to rep2, a
@@ -766,3 +767,54 @@ failing test. The outline was fixed there from the base's measured area.
    * - Drop utilization in the same outline
      - 58.14% (about 62% was expected, see Revisions)
 
+ECO 1
+=====
+
+ECO 1 is the first change after release 1.0. The controller's firmware must tell chunks that fell back to the
+stored form from chunks stored on purpose (STORE_ALL) or because they were bad, and the interface document gives
+the two new registers, CHUNKS_FALLBACK at 0x0D and ECO at 0x06. Both revisions take the change, with no new
+port, pin, SRAM, clock or mode.
+
+The packer alone cannot tell a STORE_ALL chunk from one whose lane stopped, so each lane's STORE_ALL bit joins its
+pack status. The status vector grows from 29 to 30 bits and the chunk record from 71 to 72, each at the top, so
+that no released register changes its name or index. A new field lower down would rename about 136 registers of
+the record and of the return channel, and the frozen placement and clock tree could not hold. The new logic is
+52 registers: one channel bit, two record bits, the fallback pulse, the 16-bit counter, and 16 held and 16 ring
+copies in the snapshot. The read multiplexer of the ring node gains two addresses.
+
+Release 1.0 is frozen. Its RTL and layout scripts stay as they are, so make still builds its databases, and the
+change is a patch (``eco/eco1.patch``) that make applies to a copy of the sources in ``build/eco/src``. The ECO
+revisions have their own design files and sign-off configuration, made by make next to that copy, with the same
+locked limits and a frozen table that holds release 1.0's ports, pins, pin order, outline, placement and clock
+tree.
+
+The ECO stage works on the routed database rather than on a new layout:
+
+1. Release 1.0's database is built at four threads, as it was recorded, and its DEF must have the recorded MD5
+   (``eco/start.md5``). The default of eight threads gives another layout, and the thread count is not a stage
+   input, so any other start is refused.
+2. The patched RTL is synthesized as release 1.0 was. Register names match between the two netlists, but gate
+   and net names don't, so ``flow/eco_patch.py`` simulates both on 262,144 shared random patterns, with
+   register outputs, inputs and SRAM outputs as the leaves. A register whose next state differs, or reaches a
+   new register, is changed, and its cone is copied from the new netlist. This finds 16 changed registers (the
+   ring node's read data) and 52 new ones, and about 360 copied gates. Gates that fed only the replaced inputs
+   are swept (137 in the base). The proof of the result is the sign-off's equivalence check against the
+   patched RTL.
+3. New loads on a start net hang on a buffer of their own, so a kept path through that net sees one input pin
+   more, not the patch's load. New cells start at the centre of what they connect to and are legalized with
+   every start cell locked.
+4. Each new register takes the clock leaf of the nearest register under the same gate or port (the packer's gate,
+   or the ungated core_clk or ring_clk trees), is moved next to that register and goes into the scan chain just
+   ahead of it. A leaf takes four new registers at most, because each adds load and delay to every register
+   on it. The 16 chains stay, and ring_clk registers stay on chain 15.
+5. The patch is routed, extracted and repaired on the extracted wires. Start cells and the start nets that the
+   patch did not touch are held, so repair sizes and buffers new cells and nets only. Setup repair aims at the
+   flow's 20 ps, and hold repair at 10 ps, under the flow's 15 ps, since the start's scan links sit at about
+   12 ps. A round that ends under 10 ps of setup or 5 ps of hold is followed by one more, three at most. Only
+   the nets whose pins changed or moved lose their wires and are routed again.
+6. The flow's finishing stage fills the rows, writes the database, DEF, netlist and GDS, and extracts the
+   timing and clock reports as for release 1.0.
+
+The stage's own targets are that no start cell moves or changes size, that the cells added and removed are
+those of the change's cones and their repair (a few hundred), and that every target of release 1.0 still holds,
+clock insertion and skew with the new leaf loads included. Run r10 gives the figures.
