@@ -810,8 +810,9 @@ The ECO stage works on the routed database rather than on a new layout:
 5. The patch is routed, extracted and repaired on the extracted wires. Start cells and the start nets that the
    patch did not touch are held, so repair sizes and buffers new cells and nets only. Setup repair aims at the
    flow's 20 ps, and hold repair at 10 ps, under the flow's 15 ps, since the start's scan links sit at about
-   12 ps. A round that ends under 10 ps of setup or 5 ps of hold is followed by one more, three at most. Only
-   the nets whose pins changed or moved lose their wires and are routed again.
+   12 ps. Slew and capacitance repair keeps 20% of the limits in hand for the wires that routing adds. A
+   round that ends under 10 ps of setup or 5 ps of hold, or over a slew or capacitance limit, is followed by
+   one more, three at most. Only the nets whose pins changed or moved lose their wires and are routed again.
 6. The flow's finishing stage fills the rows, writes the database, DEF, netlist and GDS, and extracts the
    timing and clock reports as for release 1.0.
 

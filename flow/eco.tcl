@@ -17,6 +17,10 @@ set eco_hold_margin 10
 set eco_hold_floor 5
 set eco_setup_floor 10
 
+# Slew and capacitance repair keeps this share of the limits in hand, in percent, for the wires that routing
+# adds to the new nets
+set eco_electrical_margin 20
+
 # New registers that one clock leaf may take
 set eco_registers_per_leaf 4
 
@@ -317,7 +321,8 @@ write_db $stage_dir/patched.odb
 # the held nets its hold repair buffers scan links of the start that meet hold by 12 ps. The hold
 # margin is below the flow's, because the scan links of the start sit at about 12 ps and must not be
 # touched. A patch that starts far off is not repaired in one call, so setup repair runs twice, and a
-# round that ends under either floor on the new wires is followed by one more.
+# round that ends under either floor, or over a slew or capacitance limit, on the new wires is followed by
+# one more.
 proc keep_start {keep} {
     global start_cells start_pins
     set block [ord::get_db_block]
@@ -334,6 +339,8 @@ proc keep_start {keep} {
     }
 }
 proc timing_met {} {
+    with_output_to_variable violators { report_check_types -violators -max_slew -max_capacitance }
+    if {[regexp -all {VIOLATED} $violators]} { return 0 }
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         if {1e12 * [sta::worst_slack_scene $scene max] < $::eco_setup_floor ||
@@ -347,7 +354,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$round > 1 && [timing_met]} break
     keep_start 1
     hold_start_cells LOCKED
-    repair_design
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
