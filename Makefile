@@ -202,13 +202,14 @@ eco-config:
 # CHUNKS_FALLBACK wraps at 16 bits: a bench of the status block alone, since the top-level runs see
 # too few chunks
 .PHONY: status-wrap
+# The recipe is not echoed, so that the verdict words appear only when the bench prints them.
 status-wrap: $(ECO_SRC)/applied
-	mkdir -p $(CHECKS)/status-wrap
-	printf '%s\n' $(ECO_SRC)/rtl/lze_status.sv $(ECO_SRC)/tb/lze_status_tb.sv > $(CHECKS)/status-wrap/files.f
-	$(call simulate,$(CHECKS)/status-wrap/files.f,lze_status_tb) > $(CHECKS)/status-wrap/sim.log 2>&1; status=$$?; \
+	@mkdir -p $(CHECKS)/status-wrap
+	@printf '%s\n' $(ECO_SRC)/rtl/lze_status.sv $(ECO_SRC)/tb/lze_status_tb.sv > $(CHECKS)/status-wrap/files.f
+	@$(call simulate,$(CHECKS)/status-wrap/files.f,lze_status_tb) > $(CHECKS)/status-wrap/sim.log 2>&1; status=$$?; \
 		grep '^STATUS-WRAP' $(CHECKS)/status-wrap/sim.log; \
 		[ $$status -eq 0 ] && grep -q '^STATUS-WRAP PASS' $(CHECKS)/status-wrap/sim.log || \
-		{ tail -5 $(CHECKS)/status-wrap/sim.log; echo "STATUS-WRAP FAIL (exit $$status)"; exit 1; }
+		{ tail -5 $(CHECKS)/status-wrap/sim.log; echo "status-wrap: FAIL (exit $$status)"; exit 1; }
 endif
 
 FORCE:

@@ -6,14 +6,20 @@ Ardara-LZE is one flat hard macro with a die of 286.686 x 192.780 um (55,267 um2
 controller carries two of them. Each sits between its match finder on the west and the DMA engine on the east,
 with the register ring, the resets, ring_clk and the test signals on the south edge and core_clk at the
 south-west corner. The ports and registers are specified in the interface document. This note gives what the
-controller has to provide and what it can expect from the block. Figures are from the release run r09 unless
-another run is named.
+controller has to provide and what it can expect from the block.
+
+Release 1.1 is the ECO 1 revision of each layout, lze-eco-base and lze-eco-drop. It adds two registers (ECO at
+0x06 and CHUNKS_FALLBACK at 0x0D, see the interface document) and changes no port, pin, SRAM, clock or mode.
+The ECO layouts are release 1.0's routed databases with the change patched in, so every cell of release 1.0
+stays where it was, and the outline, pins and supply straps are the same. Figures are from the release run
+r11 of release 1.1 unless another run is named, and those of release 1.0 from r09.
 
 Views
 =====
 
-``make VARIANT=base views`` and ``make VARIANT=drop views`` write the hand-off views of a revision to
-``build/VARIANT/views/``, from the finished layout of the same build.
+``make ECO=1 VARIANT=base views`` and ``make ECO=1 VARIANT=drop views`` write the hand-off views of an ECO 1
+revision to ``build/eco/VARIANT/views/``, from the finished layout of the same build. Without ``ECO=1`` the
+same targets write release 1.0's views to ``build/VARIANT/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +51,9 @@ Views
 
 The timing models leave out the constraints' exceptions that name -through or -to points, such as the bounds
 on the clock-domain crossings, so they can be tighter than the block's own timing but never looser. The two
-revisions have the same LEF outline, pins and supply straps. ``make pins`` compares the finished
-layouts of both and reports every pin and the die the same (r09: 432 pins, the two supplies included).
+revisions have the same LEF outline, pins and supply straps. The sign-off command's frozen check holds the
+drop's ports, pins, pin order and outline to the base's finished layout, and each ECO revision's to its
+release 1.0 layout, and finds none changed (432 pins, the two supplies included).
 
 Pins
 ====
@@ -120,32 +127,33 @@ extracted parasitics, as the block's flow reports them.
      - Drop, SS
      - Drop, FF
    * - Earliest (ps)
-     - 280.5
-     - 190.7
-     - 292.3
-     - 199.9
+     - 281.2
+     - 191.0
+     - 295.1
+     - 200.2
    * - Mean (ps)
-     - 311.0
-     - 206.9
-     - 312.5
-     - 209.4
+     - 312.0
+     - 207.6
+     - 313.4
+     - 209.9
    * - Latest, the insertion delay (ps)
-     - 331.1
-     - 222.1
-     - 332.4
-     - 220.0
+     - 332.2
+     - 226.4
+     - 333.1
+     - 220.4
    * - Skew (ps)
-     - 50.6
-     - 31.4
-     - 40.1
+     - 51.0
+     - 35.4
+     - 38.0
      - 20.2
 
 The specification's limits are 380 ps of insertion and 60 ps of skew at SS. The mean arrival is the one to
-balance, because the port budgets count from it. The two revisions differ by 1.5 ps at SS, so either revision
-drops into the same place without rebalancing.
+balance, because the port budgets count from it. The two revisions differ by 1.4 ps at SS, so either revision
+drops into the same place without rebalancing. Against release 1.0 the means moved by 1.0 ps (base) and 0.9 ps
+(drop) at SS, since the 52 new registers hang on existing leaves, four at most a leaf.
 
-ring_clk enters on the south edge below the ring node and drives 128 registers through a two-level tree, with
-73 ps of insertion and 2 ps of skew at SS and 43 ps and 3 ps at FF (base). It is asynchronous to core_clk, and
+ring_clk enters on the south edge below the ring node and drives 144 registers through a two-level tree, with
+76 ps of insertion and 4 ps of skew at SS and 43 ps and 2 ps at FF (base). It is asynchronous to core_clk, and
 its port budgets also count from its own mean arrival. Both clocks must run while their reset is asserted.
 
 Port budgets
@@ -279,19 +287,20 @@ flops alone, on ring_clk, so no chain crosses between the clocks.
    * - Chains
      - Base, flops each
      - Drop, flops each
-   * - 0 to 13, core_clk
-     - 1,006
-     - 1,025
-   * - 14, core_clk
-     - 997
-     - 1,019
+   * - 0 to 14, core_clk
+     - 1,006 to 1,030 (0: 1,009, 1: 1,012, 3: 1,030, 4: 1,009, 14: 997, the others 1,006)
+     - 1,025 to 1,038 (0: 1,033, 2: 1,028, 3: 1,037, 4: 1,038, 14: 1,019, the others 1,025)
    * - 15, ring_clk
-     - 128
-     - 128
+     - 144
+     - 144
+
+Release 1.0's chains held 1,006 flops each in the base and 1,025 in the drop (chain 14: 997 and 1,019, chain
+15: 128). The ECO stage stitches each new register into the chain of the register whose clock leaf it shares,
+just ahead of it, so the chains keep their ports and order and grow where the new registers sit.
 
 The kit's scan flop has only an inverted output, so a chain inverts its data once for each flop and each
-inverter on it. In the base, chain 14 shifts out the inverse of what went in and the others shift it out
-unchanged. In the drop, chains 0 to 14 invert and chain 15 does not. ``make scan-check`` lists each chain's
+inverter on it. In the ECO base, chains 0, 4 and 14 shift out the inverse of what went in and the others
+shift it out unchanged. In the ECO drop, chains 2, 4 and 15 shift it out unchanged and the others invert. ``make scan-check`` lists each chain's
 length, inversions and clock from the finished netlist, and shifts a pattern through every chain in simulation.
 
 Power

@@ -27,3 +27,31 @@ lze-drop,setup_slack_ns,0.043031
 lze-drop,synth_cells,70704
 lze-drop,timed_endpoints,68883
 lze-drop,wire_length_um,731907
+lze-eco-base,bench_lane_chunk_cycles,74296
+lze-eco-base,cell_area_um2,12614.9
+lze-eco-base,core_area_um2,53214.7
+lze-eco-base,die_area_um2,55267.3
+lze-eco-base,excepted_endpoints,442
+lze-eco-base,exceptions,10
+lze-eco-base,hold_slack_ns,0.012789
+lze-eco-base,max_delays_ns,0.952
+lze-eco-base,period_ns,0.952
+lze-eco-base,power_mw,200.742
+lze-eco-base,setup_slack_ns,0.032271
+lze-eco-base,synth_cells,69192
+lze-eco-base,timed_endpoints,67941
+lze-eco-base,wire_length_um,773507
+lze-eco-drop,bench_lane_chunk_cycles,74296
+lze-eco-drop,cell_area_um2,12857.9
+lze-eco-drop,core_area_um2,53214.7
+lze-eco-drop,die_area_um2,55267.3
+lze-eco-drop,excepted_endpoints,442
+lze-eco-drop,exceptions,10
+lze-eco-drop,hold_slack_ns,0.012692
+lze-eco-drop,max_delays_ns,0.952
+lze-eco-drop,period_ns,0.952
+lze-eco-drop,power_mw,202.038
+lze-eco-drop,setup_slack_ns,0.042979
+lze-eco-drop,synth_cells,70499
+lze-eco-drop,timed_endpoints,69093
+lze-eco-drop,wire_length_um,773530
