@@ -162,4 +162,5 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
      - medium
      - The ECO stage builds its start database at four threads and refuses one whose DEF hash differs from the
        recorded one.
-     - Run r10 (a start database built at eight threads refused), ``make signoff``
+     - Run r10 (a start database whose DEF differs from the recorded one is refused), release run r11 (both
+       start databases built at four threads pass the check)

@@ -106,14 +106,16 @@ as in its reports, for the start and for the finished ECO layout. The full flow'
      - 0, 0, 0
      - 0, 0, 0
    * - ECO synthesis, ECO stage, finishing (s)
-     - 43, 257, 17
-     - 42, 283, 17
+     - 43, 215, 27
+     - 42, 233, 29
    * - Full flow of release 1.0, synthesis to finishing (s)
      - 255
      - 254
 
-The ECO stage takes longer than the release flow here, because this machine routes the whole block in 75 to 92
-seconds, and the stage runs the patch script (about 35 s), three extractions and at least two detailed routes.
+The ECO stage takes about as long as release 1.0's whole flow here, because this machine routes the whole
+block in 75 to 92 seconds, and the stage runs the patch script (about 35 s), three extractions and at least two
+detailed routes. The first legalization moved some new cells up to 46 um from the centre of what they connect
+to, where the rows were full, which lengthens the new nets.
 Its worth is that the start's cells, clock tree and wires stay as they were, not its time.
 
 The worst setup path of the base is now a new one, from ``u_packer.item_words_left[3]`` through a load buffer
@@ -149,6 +151,19 @@ The own checks on both ECO layouts passed: flow results, clock insertion and ske
 pins (chain lengths in the integration notes), scan shift through all 16 chains, equivalence with the patched
 RTL, the four-state reset check, and the status block's wrap bench (65,539 fallback pulses, then a core reset).
 The wrap bench failed with the counter made to saturate, as the sign-off faults check then also found.
+
+Bench of the ECO revisions
+--------------------------
+
+The ECO bench (in the patch) was written from the interface document. Every run reads ECO and
+CHUNKS_FALLBACK where it reads the counters, and the new fallback run mixes stopped chunks, the first chunk of a
+stream with 4,093 coded bytes of 4,096 (coded by its lane, sent stored by the packer), a 1,024-byte chunk with
+1,021 coded bytes, STORE_ALL, bad and bad STORE_ALL chunks, across a core reset and a ring reset. The sign-off
+command takes twelve runs at most, so the tokens-first case now runs inside the streams run. A read of
+CHUNKS_FALLBACK right after a ring reset alone may already see the next snapshot, because the interface gives
+no bound on it, so that run accepts an early 0 and requires the count from 24 ring_clk periods on; the 0 itself
+is checked in the ring reset that falls inside a core reset. The bench reads its vectors from the patched copy,
+which each run is told with ``+cases``.
 
 Recording run
 -------------
@@ -217,9 +232,9 @@ The frozen check's figures, and the figures that moved against release 1.0 (r09)
      - 202.0, 0.39%
      - 202.0, 0.39%
    * - Mutants caught, all and control
-     - 
      - 28 of 30, 20 of 20
-     -
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
 
 The frozen check counts 2,191 and 1,816 nets rerouted, against the stage's 998 and 964 cleared nets, because the

@@ -147,3 +147,43 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 12,796 cells, 55,267 die
+   * - r10
+     - 9bc53b0
+     - ECO base
+     - ECO stage, recording sign-off (faults failed on the recipe echo)
+     - +32.3 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 12,615 cells, 55,267 die
+   * - r10
+     - 9bc53b0
+     - ECO drop
+     - ECO stage, recording sign-off (faults failed on the recipe echo)
+     - +43.0 (sign-off)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 12,858 cells, 55,267 die
+   * - r11
+     - bf23453
+     - ECO base
+     - release sign-off, PASS
+     - +32.3 (sign-off)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 12,615 cells, 55,267 die
+   * - r11
+     - bf23453
+     - ECO drop
+     - release sign-off, PASS
+     - +43.0 (sign-off)
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 12,858 cells, 55,267 die
