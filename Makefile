@@ -301,8 +301,8 @@ ifeq ($(ECO),1)
 xcheck $(EQUIV_DIR)/in/reference.v: $(ECO_SRC)/applied
 endif
 
-# The README's picture of the routed base, made smaller
-doc/layout.png: build/base/final.png
+# The README's picture of the routed ECO base, made smaller
+doc/layout.png: build/eco/base/final.png
 	convert $< -resize 640x -colors 64 $@
 
 # Threshold mix of the finished netlist against the SLVT limit

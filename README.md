@@ -7,72 +7,110 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Routed base layout](doc/layout.png)
+![Routed ECO base layout](doc/layout.png)
 
-The picture is the routed base of release run r09 (SRAMs in green, two tiers of four lanes around the central
-channel).
+The picture is the routed ECO 1 base of release run r11 (SRAMs in green, two tiers of four lanes around the
+central channel).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds the record of run r09 to commit e4ac437. The commits since e4ac437 change
-only documents, run records and the wording of the pending row, so the release builds what e4ac437 builds. In r09, `make signoff` ran once, as
-one command, on a fresh clone of e4ac437 with `build/` empty, both revisions side by side, in 63 minutes. Its
-sign-off runs used `--release`, and both ended in SIGNOFF PASS:
+Release 1.1 is ECO 1: a register CHUNKS_FALLBACK (0x0D) that counts the chunks that fell back to the stored
+form, apart from STORE_ALL and bad chunks, and a register ECO (0x06) that reads 1, so firmware can tell release
+1.1 from 1.0 without a change to REVISION. The [interface document](doc/interface.rst) gives both. Release 1.0
+had gone to chip assembly, so the change was made as an ECO on its routed databases, not by a new layout:
+release 1.0's RTL and layout scripts are unchanged, the change is a patch in `eco/` that make applies to a copy,
+and the ECO stage patches the new logic into each revision's routed database, with every release 1.0 cell left
+where it was. The [plan](doc/plan.rst)'s ECO 1 section describes the stage.
 
-    SIGNOFF PASS lze-base: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS lze-drop: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+Release 1.1 is the commit that adds the record of run r11 to commit bf23453. The commits since bf23453 change
+only documents, run records, tool notes, the pending row's wording and the make rule that draws the README's
+picture, so the release builds what bf23453 builds. In r11, `make signoff` ran once, as one command, on a fresh
+clone of bf23453 with `build/` empty: it built release 1.0's databases at four threads, checked their hashes,
+ran the ECO stages and signed off both ECO revisions with `--release`, side by side, in 63 minutes:
 
-Every own check passed on both revisions, the drop's floorplan check with its one listed miss: flow results,
-clock insertion and skew, SLVT share, floorplan and pins, scan shift through all 16 chains, equivalence of the
-finished netlist with the RTL, the four-state reset check, and the pin comparison of the two revisions.
-[runs/r09-release.rst](runs/r09-release.rst) keeps the result lines, the worst paths of each revision and what
-moved against r06. The hand-off views of both revisions came from the same run, and the
-[integration notes](doc/integration.rst) list them.
+    SIGNOFF PASS lze-eco-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-eco-drop: 31 passed; not applicable: antenna, rebuilt, levels
 
-CI (`.ci/run`, which runs `make test`) passed from a fresh clone of e4ac437 with an empty HOME: 21 passed,
-0 failed, in 28 minutes.
+The frozen check of each ECO revision held release 1.0's ports, pins, pin order, outline, placement and clock
+tree, with the 52 new registers on the tree and the swept gates as its listed exceptions: 741 cells added, 137
+removed, none resized or moved in the base, and 705, 139, 0 and 0 in the drop. Every own check passed on both
+ECO layouts: flow results, clock insertion and skew, SLVT share, floorplan and pins, scan shift through all 16
+chains, equivalence with the patched RTL, the four-state reset check and the status block's 16-bit wrap.
+[runs/r11-release-1.1.rst](runs/r11-release-1.1.rst) keeps the result lines and what moved against release 1.0,
+and [runs/r10-eco1-stage.rst](runs/r10-eco1-stage.rst) how the ECO stage was made. The hand-off views of both ECO
+revisions came from the same run, and the [integration notes](doc/integration.rst) list them.
+
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of commit 68dd874, which builds what bf23453
+builds, with an empty HOME: 36 passed, 0 failed, in 25 minutes. It now also applies the patch, runs lock, design
+and bench of both ECO revisions, the wrap bench and the ECO stage of the base with its own checks, and the
+drop's frozen pin check.
+
+What changed from release 1.0, besides the two registers:
+
+- The lane's STORE_ALL bit now reaches the packer's chunk record, as bit 29 of the pack status and bit 71 of the
+  record, both at the top, so that no released register changed its name.
+- The drop's sign-off holds its ports, pins, pin order and outline to the base's finished layout with the
+  sign-off command's frozen check, and each ECO revision's to its release 1.0 layout, so the project's own pin
+  comparison was retired.
+- The [design review](doc/design_review.rst) gains the five cases of this change (E1 to E5).
 
 What stays open, listed in [signoff/pending](signoff/pending):
 
 - The drop is not signed off in its start utilization. It starts placement at 58.14% in the frozen outline,
   against about 62% in the requirements. The 62% came from an estimate of 8% more logic, and the measured rep1
   to rep3 logic adds 2.46% of cells (2.09% of area), which gives 58.4% (see the plan's Revisions section). No
-  logic may be added to reach a size.
+  logic may be added to reach a size. The ECO changes no utilization at placement start.
 
 Thin margins, and what the checks leave out:
 
-- Hold at FF is +12.2 ps (base) and +12.7 ps (drop), on scan links inside a lane, where a flop's scan output
-  goes straight to the next flop's scan input across two leaf clusters of the same clock gate.
+- Hold at FF is +12.8 ps (base) and +12.7 ps (drop), on scan links of release 1.0 that the ECO left as they
+  were. Base setup fell from +39.3 to +32.3 ps, to a new path through one of the ECO's load buffers.
+- The wrap of CHUNKS_FALLBACK needs 65,536 chunks, far beyond the top-level runs, so it is tested on the status
+  block alone (`make ECO=1 status-wrap`).
+- The ECO stage finds the changed registers by simulating both netlists on random patterns. A change that the
+  patterns miss would be caught by the equivalence checks, which passed.
 - The DRC deck runs on a fifth of the die's 10 um windows, as the sign-off command samples large dies, and the
   kit has no device-level LVS deck, so LVS traces metal and vias to the cell pins.
 - The SRAMs are black boxes with a typical-only view, so paths through them, the power and the IR drop are
   estimates.
+- The mutants that survive are release 1.0's: the probability-init interlock (both revisions) and a FIFO
+  entry's written constant (drop).
+- The ECO bench has 12 runs, the most that the sign-off command takes, so the tokens-first case now runs inside
+  the streams run to make room for the fallback run.
+
+## Release 1.0
+
+Release 1.0 is commit 8d18665, signed off in run r09 ([runs/r09-release.rst](runs/r09-release.rst)): SIGNOFF
+PASS for lze-base and lze-drop with `--release`. Its databases are the start of the ECO stage, which builds them
+again at four threads and checks the MD5 of their DEFs against `eco/start.md5`.
 
 ## Targets and results
 
-Setup, hold, IR drop and power are the sign-off command's figures of run r09 (the same as in
-[runs/signoff.csv](runs/signoff.csv)), at SS for setup and FF for hold, with extracted parasitics. Clock, threshold,
-utilization and size figures come from the project's own scripts on the same layouts, built from commit e4ac437.
+The figures are those of the ECO 1 revisions in release run r11. Setup, hold, IR drop and power are the sign-off
+command's (the same as in [runs/signoff.csv](runs/signoff.csv)), at SS for setup and FF for hold, with extracted
+parasitics. Clock, threshold and size figures come from the project's own scripts on the same layouts.
+Release 1.0's figures (r09) are in brackets where they differ.
 
-| Target | Limit | Base | Drop |
+| Target | Limit | ECO base | ECO drop |
 | --- | --- | --- | --- |
-| core_clk 1.05 GHz, func, setup at SS | no negative slack | +39.3 ps | +43.0 ps |
-| Hold at FF, every mode | no negative slack | +12.2 ps | +12.7 ps |
-| ring_clk 200 MHz, scan shift 100 MHz | no negative slack | met, +686 ps worst shift setup | met, +598 ps |
-| core_clk insertion delay at SS | at most 380 ps | 331.1 ps | 332.4 ps |
-| core_clk skew over registers and SRAM clock pins | at most 60 ps | 50.6 ps | 40.1 ps |
-| SLVT share of cells in the finished netlist | at most 25% | 11.6% | 9.5% |
-| Utilization at placement start | 57% base, about 62% drop | 56.98% | 58.14% (listed miss) |
+| core_clk 1.05 GHz, func, setup at SS | no negative slack | +32.3 ps (+39.3) | +43.0 ps |
+| Hold at FF, every mode | no negative slack | +12.8 ps (+12.2) | +12.7 ps |
+| ring_clk 200 MHz, scan shift 100 MHz | no negative slack | met, +409 ps worst shift setup (+686) | met, +435 ps (+598) |
+| core_clk insertion delay at SS | at most 380 ps | 332.2 ps (331.1) | 333.1 ps (332.4) |
+| core_clk skew over registers and SRAM clock pins | at most 60 ps | 51.0 ps (50.6) | 38.0 ps (40.1) |
+| SLVT share of cells in the finished netlist | at most 25% | 11.6% | 9.6% (9.5%) |
+| Utilization at placement start (release 1.0's placement) | 57% base, about 62% drop | 56.98% | 58.14% (listed miss) |
 | Outline, 3:2, fixed at RTL freeze | die at most 55,270 um2 | 286.686 x 192.780 um, 55,267 um2 | same, no pin moved |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | M2 to M7, M1 to M9 | same |
 | Global route overflow, router violations, DRC markers beyond stock | none | 0, 0, 0 | 0, 0, 0 |
 | Static IR drop per rail, 4 mW per SRAM | at most 3% | 0.42% (estimate) | 0.39% (estimate) |
 | Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 |
-| Placed instances N, scan in, no taps or fill | about 80,000 | 75,802 | 77,962 |
+| Placed instances N at placement start, scan in, no taps or fill | about 80,000 | 75,802 | 77,962 |
+| Cells of the finished layout, no taps or fill | | 87,730 (87,126) | 89,328 (88,762) |
 | SRAMs | 24 | 24 | 24 |
 
 RTL freeze: commit 09bdc6f. The outline was frozen there from the base's measured area, and both revisions are
-built in it.
+built in it. The ECO adds 741 and 705 cells to the finished layouts and removes 137 and 139.
 
 ## Using it
 
@@ -82,10 +120,11 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both revisions, the flow of both revisions through routing and GDS, the early sign-off, and the flow, clock, threshold, floorplan, scan, equivalence and pin checks. Prints one line a check and `N passed, N failed`. |
-| `make VARIANT=base finish` | Synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
-| `make VARIANT=base views` | Hand-off views in `build/base/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). |
-| `make signoff` | Both revisions side by side from a clean build: flow, views, the project's own checks and `signoff run --release` for each (7 cores each, `SIGNOFF_THREADS`), then the pin comparison. Logs go to `build/release/`. 63 minutes in run r09. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks. Prints one line a check and `N passed, N failed`. |
+| `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
+| `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
+| `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
+| `make signoff` | Release 1.1: both ECO revisions side by side from a clean build, each through release 1.0's flow, the ECO stage, views, the project's own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). Logs go to `build/release/`. 63 minutes in run r11. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
 
 ## Layout of the repository
@@ -98,9 +137,10 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `model/` | The Python reference model, match finder and vector generator |
 | `tests/` | Model tests, generated vectors in `tests/cases/`, and planted faults |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Layout stages in OpenROAD Tcl and the floorplan and pin scripts |
+| `flow/` | Layout stages in OpenROAD Tcl, the ECO stage with its netlist patch script, and the floorplan and pin scripts |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and CI |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration of release 1.0, the ECO revisions' template, the locked limits and the pending list |
 | `designs/` | Design files of the two revisions |
+| `eco/` | The ECO 1 patch of the sources and the recorded hashes of release 1.0's databases |
 | `runs/` | The table of runs and a record of each run that decided something |
