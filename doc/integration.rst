@@ -288,8 +288,8 @@ flops alone, on ring_clk, so no chain crosses between the clocks.
      - Base, flops each
      - Drop, flops each
    * - 0 to 14, core_clk
-     - 1,006 to 1,030 (0: 1,009, 1: 1,012, 3: 1,030, 4: 1,009, 14: 997, the others 1,006)
-     - 1,025 to 1,038 (0: 1,033, 2: 1,028, 3: 1,037, 4: 1,038, 14: 1,019, the others 1,025)
+     - 997 to 1,030 (0: 1,009, 1: 1,012, 3: 1,030, 4: 1,009, 14: 997, the others 1,006)
+     - 1,019 to 1,038 (0: 1,033, 2: 1,028, 3: 1,037, 4: 1,038, 14: 1,019, the others 1,025)
    * - 15, ring_clk
      - 144
      - 144
