@@ -22,9 +22,9 @@ release 1.0's RTL and layout scripts are unchanged, the change is a patch in `ec
 and the ECO stage patches the new logic into each revision's routed database, with every release 1.0 cell left
 where it was. The [plan](doc/plan.rst)'s ECO 1 section describes the stage.
 
-Release 1.1 is the commit that adds the record of run r11 to commit bf23453. The commits since bf23453 change
-only documents, run records, tool notes, the pending row's wording and the make rule that draws the README's
-picture, so the release builds what bf23453 builds. In r11, `make signoff` ran once, as one command, on a fresh
+Release 1.1 is the commit that carries this README. The commits since bf23453 change only documents, run
+records, tool notes, the pending row's wording and the make rule that draws the README's picture, so the
+release builds what bf23453 builds. In r11, `make signoff` ran once, as one command, on a fresh
 clone of bf23453 with `build/` empty: it built release 1.0's databases at four threads, checked their hashes,
 ran the ECO stages and signed off both ECO revisions with `--release`, side by side, in 63 minutes:
 
