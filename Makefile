@@ -3,6 +3,33 @@
 VARIANT ?= base
 SOURCE_RTL := rtl/lze_pkg.sv rtl/$(VARIANT)/lze_rev_pkg.sv $(filter-out rtl/lze_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Speed grades (GRADE=fast): a new layout of the ECO 1 sources through the whole flow at the grade's core_clk
+# period, in release 1.1's outline and pin map. Its settings are in flow/grade_GRADE.tcl; every setting and the
+# period keep their released values without GRADE.
+GRADES := fast
+GRADE_PERIOD_NS_fast := 0.869
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+ifeq ($(ECO),1)
+$(error ECO=1 and GRADE are two different builds; give one)
+endif
+# The grade's flow runs at four threads by default, as its recording and release runs do, so that it repeats
+THREADS ?= 4
+CORE_PERIOD_NS ?= $(GRADE_PERIOD_NS_$(GRADE))
+GRADE_SETTINGS ?= flow/grade_$(GRADE).tcl
+GRADE_SRC ?= build/eco/src
+BUILD ?= build/$(GRADE)/$(VARIANT)
+RTL ?= $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SOURCE_RTL))
+CHECKS ?= build/checks/$(GRADE)-$(VARIANT)
+TESTBENCHES ?= $(GRADE_SRC)/tb
+endif
+# core_clk's period in ns, read by constraints/lze_period.sdc in every stage, view and check
+CORE_PERIOD_NS ?= 0.952
+export LZE_CORE_PERIOD_NS := $(CORE_PERIOD_NS)
+export LZE_GRADE_SETTINGS := $(GRADE_SETTINGS)
+
 # ECO 1 revisions (ECO=1): sources patched in a copy, and the layout made by the ECO stage from the routed
 # release 1.0 database of the same revision
 ECO_SRC := build/eco/src
@@ -27,7 +54,7 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 
 include tools/tools.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS)
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 
 # Floorplan check
@@ -58,7 +85,8 @@ $(BUILD)/%/inputs.sha: FORCE
 	@python3 scripts/stage_hash.py $@ $(STAGE_INPUTS)
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk
+$(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
+	tools/synth.tcl tools/tools.mk
 $(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
 	$(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
@@ -167,8 +195,12 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 		build/eco/designs/lze_eco_$$variant.json || exit 1; done
 	touch $@
 
-ifeq ($(ECO),1)
+# The ECO revisions and the grades are built from the patched copy
+ifneq ($(filter 1,$(ECO))$(GRADE),)
 $(BUILD)/synth/inputs.sha: $(ECO_SRC)/applied
+endif
+
+ifeq ($(ECO),1)
 
 # Release 1.0's routed database, built at four threads as it was recorded; a copy whose hash differs
 # from the recorded one is refused.
@@ -198,6 +230,19 @@ eco-config:
 	@mkdir -p build/eco/signoff; report=""; \
 	if [ -f $(BUILD)/eco/patch.rpt ]; then report="--report $(BUILD)/eco/patch.rpt"; fi; \
 	python3 scripts/eco_config.py signoff/lze_eco.toml.in $(VARIANT) build/eco/signoff/lze_eco_$(VARIANT).toml $$report
+
+endif
+
+ifneq ($(filter 1,$(ECO))$(GRADE),)
+ifneq ($(GRADE),)
+# Design file and sign-off configuration of the grade's revision
+.PHONY: grade-config
+grade-config: $(ECO_SRC)/applied
+	python3 scripts/grade_files.py --design build/eco/designs/lze_eco_$(VARIANT).json \
+		--template signoff/lze_$(GRADE).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
+		--design-out build/$(GRADE)/designs/lze_$(GRADE)_$(VARIANT).json \
+		--config-out build/$(GRADE)/signoff/lze_$(GRADE)_$(VARIANT).toml
+endif
 
 # CHUNKS_FALLBACK wraps at 16 bits: a bench of the status block alone, since the top-level runs see
 # too few chunks
@@ -296,8 +341,8 @@ xcheck:
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log || \
 		{ grep -m5 'ERROR' $(CHECKS)/xcheck/sim.log; echo "xcheck: FAIL (exit $$status)"; exit 1; }
 
-# The checks of an ECO revision read the patched copy
-ifeq ($(ECO),1)
+# The checks of an ECO revision or a grade read the patched copy
+ifneq ($(filter 1,$(ECO))$(GRADE),)
 xcheck $(EQUIV_DIR)/in/reference.v: $(ECO_SRC)/applied
 endif
 

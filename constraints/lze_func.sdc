@@ -1,7 +1,8 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 952 [get_ports core_clk]
+source constraints/lze_period.sdc
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # Test inputs stay low in functional operation. The flow reads this file with LZE_FREE_TEST set, so that
@@ -72,7 +73,7 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 
 # Both resets are asynchronous and enter through two-flop synchronizers in their own domain.
 # Reset inputs: bounded like a crossing, to one core period
-set_max_delay 952 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Reset inputs: no hold check, since they are synchronized before use
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

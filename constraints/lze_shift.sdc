@@ -1,6 +1,8 @@
 # Scan shift mode
 
 # Clocks
+# The crossing bounds stay at one functional core period, as in the functional mode
+source constraints/lze_period.sdc
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 

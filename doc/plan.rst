@@ -819,3 +819,126 @@ The ECO stage works on the routed database rather than on a new layout:
 The stage's own targets are that no start cell moves or changes size, that the cells added and removed are
 those of the change's cones and their repair (a few hundred), and that every target of release 1.0 still holds,
 clock insertion and skew with the new leaf loads included. Run r10 gives the figures.
+
+Fast grade
+==========
+
+The fast grade is release 1.1 (ECO 1 included, both revisions) at core_clk 1.15 GHz, a period of 869 ps, for a
+faster controller. It is a new layout through the whole flow, not an ECO: the ECO 1 sources are synthesized at
+the grade's period and placed and routed in release 1.1's frozen outline with the same pin script, so the pin
+map stays. Every other target holds: ring_clk at 200 MHz, shift at 100 MHz, 30 ps setup and 10 ps hold
+uncertainty, the port budgets as absolute times, core_clk insertion at most 380 ps and skew at most 60 ps, SLVT
+at most 25% of cells, signals on M1 to M7, IR drop at most 3%, lane chunk cycles at most 74,400 and the range
+recurrence at two cycles per decision.
+
+How the grade is built
+----------------------
+
+``make GRADE=fast VARIANT=base|drop finish`` builds the grade in ``build/fast/VARIANT`` at four threads. The
+period is one variable: ``CORE_PERIOD_NS`` in make (0.952 ns by default, 0.869 ns for the grade), exported as
+``LZE_CORE_PERIOD_NS``, which ``constraints/lze_period.sdc`` turns into ``core_period``. That value feeds
+core_clk's create_clock, the reset bound and the two crossing bounds, and the route stage's gate; synthesis,
+every layout stage, the views and the mode SDCs read the constraint files with it, and the grade's sign-off
+configurations set it in each mode's ``vars``. The period and the grade's settings file are stage inputs, so a
+grade stage never reuses a released one. The grade's own settings are in ``flow/grade_fast.tcl``, which
+``flow/settings.tcl`` reads last when make names it; without it every stage keeps the released values, and
+releases 1.0 and 1.1 build the same DEFs as before.
+
+Timing budget at 869 ps
+-----------------------
+
+Release 1.1's sign-off at SS at 952 ps has about 180 endpoints of the ECO base and 260 of the ECO drop under
+83 ps of setup slack, so they fail at 869 ps as they are laid out. The table gives each class, its slack at
+952 ps, what it must gain (83 ps less that slack, plus the flow's 20 ps of setup margin on estimated wires) and
+the means planned for it, physical first. The figures at 952 ps are those of a clean rebuild of release 1.1;
+the grade's own synthesis and placement at the new period are the real start, and the run record of each
+attempt gives the worst path of each class before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Class
+     - Slack at 952 ps
+     - To gain
+     - Means
+   * - Probability RAM read to write-back (rd_out to wd_in of one macro)
+     - +44 to +72 ps
+     - 31 to 59 ps
+     - Synthesis at 869 ps shapes the field select, update and merge for the period; LVT and SLVT on the cone
+       by repair (Vt swaps keep the footprint, so they cost no area); the cone stays beside its macro
+   * - Range coder bound (out_probability or range to bound)
+     - +47 to +74 ps
+     - 29 to 56 ps
+     - Synthesis at the period chooses a faster multiplier; Vt swaps on the multiplier cone
+   * - Sequencer row split (index / 11), drop
+     - +43 ps
+     - 60 ps
+     - Synthesis at the period; Vt swaps. The split has a full cycle of its own, so logic depth is the lever
+   * - Packer record and pending words (item_words_left to record_next[71] and pending)
+     - +32 to +88 ps
+     - up to 71 ps
+     - Synthesis at the period; timing-driven placement of the packer's cone; Vt swaps
+   * - out_tready to the output skid buffer
+     - +38 and +69 ps
+     - 34 to 65 ps
+     - A buffer tree from the port before hold repair, so that hold delay sits on the branches that need it
+       and not on the trunk ahead of about 100 loads
+   * - Fallback counter carry (chunks_fallback)
+     - +48 to +83 ps
+     - 20 to 55 ps
+     - Synthesis at the period (a faster adder); Vt swaps
+   * - raw_tvalid to the raw skid buffer
+     - +54 ps
+     - 49 ps
+     - A port path of the west budget (380 ps outside): the input's buffer at the pin and a faster fan-out
+       tree, sized by repair
+
+RTL changes are the last means: only where a class cannot close physically after these, with the report lines
+that call for it, as the grade's own patch on top of release 1.1's patched copy, made as ECO 1's patch is. The
+released bench passes unchanged, and the lane chunk cycles stay at most 74,400, so no change may add a cycle to
+the decision loop.
+
+Repair margins for the period
+-----------------------------
+
+The setup margin of repair stays 20 ps: it covers the gap between estimated and extracted wires, which does not
+shrink with the period (the bound multiply of release 1.0 ended about 20 ps above it once routed). The hold
+margins stay 15 ps on registers and 20 ps more on the SRAM inputs, since the hold uncertainty and the SRAM's
+hold time are the same at every period. The route stage's gate stays at 2% of the period.
+
+SLVT budget
+-----------
+
+Release 1.1 has 11.6% SLVT cells in the base and 9.6% in the drop, the clock tree's buffers and gates (about
+1% of cells) included. The specification allows 25%. The grade's budget is 20%, which leaves 5 points for the
+final repair and for the drop; a layout over 20% gets its worst SLVT-heavy cones looked at before it is taken.
+
+Area budget (review case F1)
+----------------------------
+
+The outline is frozen and the floorplan check fails the base more than one point from 57% at the start of
+placement. The base started at 56.98% in release 1.0; ECO 1 added about 400 cells, so the grade's base has
+about 1.5% of cell area in hand before it leaves the window. Synthesis at 869 ps must keep the base within it:
+the grade's synthesized area is compared with release 1.1's before placement, and speed beyond that comes from
+Vt swaps (the same footprint) and from repair after the start of placement, which the start figure does not
+count. Repair itself is bounded by the placement density and routability, judged at placement and global route.
+The drop keeps its listed miss (58.14% against about 62%); a base outside the window would be a miss of the
+grade's own, under a pending key of its own.
+
+Thin spots of release 1.0 fixed in the grade
+--------------------------------------------
+
+- out_tready's hold delay goes on the branches that need it (see the table).
+- Scan links that cross from one leaf cluster of the clock tree to another see the skew between the two leaves
+  in their hold check. The grade's hold repair gives the capturing scan flops of such links more margin, so
+  they do not sit at the bare hold margin.
+
+Sign-off of the grade
+---------------------
+
+Each grade revision has its own sign-off configuration (``lze-fast-base``, ``lze-fast-drop``), made by make from
+``signoff/lze_fast.toml.in``: the locked fast-grade limits, a design file with core_clk at 0.869 ns, and a frozen
+table holding ports, pins, pin order and outline to release 1.1's finished base. The recording run is ``make
+signoff``'s own build of the grade at four threads, so the record judges the layouts that the release builds,
+and the finished DEFs' MD5 sums are committed beside the record (review case F3).

@@ -30,7 +30,8 @@ write_timing_report $stage_dir/timing_repaired.rpt "global route, after repair"
 write_clock_latency $stage_dir/clock_latency_global.txt {core_clk ring_clk}
 
 # Detailed routing only from a route without overflow and with timing nearly met
-set period 952.0
+source constraints/lze_period.sdc
+set period [expr {double($core_period)}]
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
     set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]

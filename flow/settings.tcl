@@ -40,3 +40,10 @@ set hold_margin 15
 # The SRAM takes 50 ps of hold on every input and its clock arrives late, from a buffer below its lane's
 # gate. Hold repair gives its inputs this much more margin than the registers' inputs.
 set sram_hold_margin 20
+
+# Speed grade
+# A grade's own settings file, named by LZE_GRADE_SETTINGS (make GRADE=...), sets its values over the ones
+# above. Without it every stage keeps the values above, which are the released ones.
+if {[info exists ::env(LZE_GRADE_SETTINGS)] && $::env(LZE_GRADE_SETTINGS) ne ""} {
+    source $::env(LZE_GRADE_SETTINGS)
+}
