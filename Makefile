@@ -350,6 +350,16 @@ endif
 doc/layout.png: build/eco/base/final.png
 	convert $< -resize 640x -colors 64 $@
 
+# Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
+# prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
+# make ECO=1 VARIANT=base CORE_PERIOD_NS=0.869 class-report
+.PHONY: class-report
+class-report:
+	test -f $(BUILD)/final/lze.odb -a -f $(BUILD)/final/lze.spef || { echo "class-report: FAIL (no finished layout in $(BUILD))"; exit 1; }
+	FINAL_DIR=$(BUILD)/final OUTPUT=$(BUILD)/final/class_paths_$(CORE_PERIOD_NS).rpt $(LAYOUT) flow/class_report.tcl \
+		> $(BUILD)/final/class_report.log 2>&1 || { tail -20 $(BUILD)/final/class_report.log; echo "class-report: FAIL"; exit 1; }
+	cat $(BUILD)/final/class_paths_$(CORE_PERIOD_NS).rpt
+
 # Threshold mix of the finished netlist against the SLVT limit
 .PHONY: vt
 vt:
@@ -360,11 +370,28 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.1: both ECO 1 revisions side by side from a clean build, each from release 1.0's database of its
-# revision, through the ECO stage to the sign-off command. Each revision takes SIGNOFF_THREADS cores.
+# Release 1.2: both revisions side by side from a clean build. Each rebuilds release 1.0's and release 1.1's
+# layouts and compares them with their recorded MD5 sums, then builds the fast grade at four threads, compares
+# its finished DEF with the recording run's (runs/fast.md5), and runs the own checks and the sign-off command
+# on it. Each revision takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/fast-*.md5; status=0; \
+	$(MAKE) eco-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_revision.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_revision.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/fast-*.md5 > /dev/null 2>&1; then cat build/release/fast-base.md5 build/release/fast-drop.md5 \
+		> build/release/fast.md5; echo "make signoff: grade DEF MD5s recorded in build/release/fast.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.1: both ECO 1 revisions side by side from a clean build, each from release 1.0's database of its
+# revision, through the ECO stage to the sign-off command. Each revision takes SIGNOFF_THREADS cores.
+.PHONY: signoff-1.1
+signoff-1.1:
 	@start=$$(date +%s); mkdir -p build/release; status=0; \
 	$(MAKE) eco-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/signoff_revision.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \

@@ -269,6 +269,9 @@ foreach net [$block getNets] {
 }
 set_dont_touch [lsort -unique [lmap inst $trunk_insts { $inst getName }]]
 
+# Scan chains by clock leaf (off in the released flow, flow/settings.tcl)
+if {$scan_order_by_leaf} { source flow/scan_leaf_order.tcl }
+
 # Timing with the tree, port budgets from its mean arrival
 source flow/constraints.tcl
 estimate_parasitics -placement

@@ -40,6 +40,11 @@ set hold_margin 15
 # The SRAM takes 50 ps of hold on every input and its clock arrives late, from a buffer below its lane's
 # gate. Hold repair gives its inputs this much more margin than the registers' inputs.
 set sram_hold_margin 20
+# Where hold repair may put delay: 0 leaves it free (flow/constraints.tcl tells the two settings)
+set hold_branch_reach 0
+set scan_cross_leaf_hold_margin 0
+# 1 reorders each scan chain by clock leaf after the tree (flow/scan_leaf_order.tcl)
+set scan_order_by_leaf 0
 
 # Speed grade
 # A grade's own settings file, named by LZE_GRADE_SETTINGS (make GRADE=...), sets its values over the ones

@@ -27,6 +27,7 @@ function_group() {
     done
 
     # ECO 1 revisions: the patched copy's model tests, the status block's wrap and the benches
+    check md5-test python3 -m pytest -q tests/test_check_md5.py
     check eco-model python3 -m pytest -q build/eco/src/tests/test_model.py
     check eco-status-wrap make ECO=1 status-wrap
     check eco-reset-x make ECO=1 xcheck
@@ -35,11 +36,20 @@ function_group() {
         check eco-function-$variant signoff run build/eco/signoff/lze_eco_$variant.toml \
             --only lock,design,bench -j 4 --out build/signoff/ci-function-eco-$variant
     done
+
+    # Fast grade: design files and configurations at its period, and the benches
+    for variant in base drop; do
+        check fast-config-$variant make GRADE=fast VARIANT=$variant grade-config
+        check fast-function-$variant signoff run build/fast/signoff/lze_fast_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-fast-$variant
+    done
 }
 
 # The ECO stage of the base on its release 1.0 database, once that is built
 eco_flow_group() {
     check eco-flow-base make ECO=1 VARIANT=base THREADS=4 finish
+    check release11-md5-base python3 scripts/check_md5.py --record eco/finished.md5 --revision base \
+        --file build/eco/base/final/lze.def --what "release 1.1 base"
     check eco-flow-results-base python3 scripts/check_flow.py --variant base --build build/eco \
         --route-log build/eco/base/eco/eco.log
     check eco-clocks-base make ECO=1 VARIANT=base clocks
@@ -49,9 +59,27 @@ eco_flow_group() {
     check eco-equiv-base make ECO=1 VARIANT=base equiv
 }
 
+# The fast grade's base through the whole flow, at four threads as recorded, with its checks
+fast_flow_group() {
+    check fast-flow-base make GRADE=fast VARIANT=base THREADS=4 finish
+    check fast-md5-base python3 scripts/check_md5.py --record runs/fast.md5 --revision base \
+        --file build/fast/base/final/lze.def --what "fast grade base"
+    check fast-flow-results-base python3 scripts/check_flow.py --variant base --build build/fast
+    check fast-clocks-base make GRADE=fast VARIANT=base clocks
+    check fast-vt-base make GRADE=fast VARIANT=base vt
+    check fast-floorplan-base make GRADE=fast VARIANT=base check
+    check fast-scan-base make GRADE=fast VARIANT=base scan-check
+    check fast-equiv-base make GRADE=fast VARIANT=base equiv
+}
+
 flow_group() {
+    fast_flow_group > $results/fast_flow.out 2>&1 &
+    fast_flow_pid=$!
     for variant in base drop; do
         check flow-$variant make VARIANT=$variant THREADS=4 finish
+        # Release 1.0's DEF of the revision against its record
+        check release10-md5-$variant python3 scripts/check_md5.py --record eco/start.md5 --revision $variant \
+            --file build/$variant/final/lze.def --what "release 1.0 $variant"
         if [ $variant = base ]; then
             eco_flow_group > $results/eco_flow.out 2>&1 &
             eco_flow_pid=$!
@@ -70,8 +98,8 @@ flow_group() {
         check scan-$variant make VARIANT=$variant scan-check
         check equiv-$variant make VARIANT=$variant equiv
     done
-    wait $eco_flow_pid $pins_pid
-    cat $results/eco_flow.out $results/pins.out
+    wait $eco_flow_pid $pins_pid $fast_flow_pid
+    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out
 }
 
 # The patched copy of the ECO 1 revisions, which both groups read
