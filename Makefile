@@ -24,6 +24,8 @@ BUILD ?= build/$(GRADE)/$(VARIANT)
 RTL ?= $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SOURCE_RTL))
 CHECKS ?= build/checks/$(GRADE)-$(VARIANT)
 TESTBENCHES ?= $(GRADE_SRC)/tb
+# A timing ECO on the routed database comes between routing and finishing
+ROUTED ?= $(BUILD)/route_eco/lze.odb
 endif
 # core_clk's period in ns, read by constraints/lze_period.sdc in every stage, view and check
 CORE_PERIOD_NS ?= 0.952
@@ -135,6 +137,14 @@ $(BUILD)/route/lze.odb: $(BUILD)/route/inputs.sha
 	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/lze.odb $(TIMED) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 \
 		|| (tail -20 $(@D)/route.log; exit 1)
 	grep "^timing:\|^route:" $(@D)/route.log
+
+# Timing ECO on the routed database (grades only)
+$(BUILD)/route_eco/inputs.sha: $(BUILD)/route/lze.odb
+$(BUILD)/route_eco/inputs.sha: STAGE_INPUTS = $(BUILD)/route/lze.odb $(LATER_STAGES) flow/route_eco.tcl
+$(BUILD)/route_eco/lze.odb: $(BUILD)/route_eco/inputs.sha
+	STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/route/lze.odb $(TIMED) $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco.log 2>&1 \
+		|| (tail -20 $(@D)/route_eco.log; exit 1)
+	grep "^timing:\|^route_eco:" $(@D)/route_eco.log
 
 # Fill, final database, DEF, netlist, extracted timing, GDS and picture
 $(BUILD)/final/inputs.sha: $(ROUTED)

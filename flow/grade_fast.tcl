@@ -9,3 +9,10 @@ set hold_branch_reach 4
 set scan_cross_leaf_hold_margin 15
 # Scan chains are reordered by clock leaf after the tree, so that few links cross leaves at all.
 set scan_order_by_leaf 1
+
+# Timing ECO on the routed database (flow/route_eco.tcl): up to three rounds of repair on extracted wires,
+# aiming at 10 ps of setup and 5 ps of hold slack above the flow's hold margins, mainly for slew and
+# capacitance misses that hold delay left on long nets.
+set route_eco_rounds 3
+set route_eco_setup_margin 10
+set route_eco_hold_margin 5

@@ -64,7 +64,8 @@ fast_flow_group() {
     check fast-flow-base make GRADE=fast VARIANT=base THREADS=4 finish
     check fast-md5-base python3 scripts/check_md5.py --record runs/fast.md5 --revision base \
         --file build/fast/base/final/lze.def --what "fast grade base"
-    check fast-flow-results-base python3 scripts/check_flow.py --variant base --build build/fast
+    check fast-flow-results-base python3 scripts/check_flow.py --variant base --build build/fast \
+        --route-log build/fast/base/route_eco/route_eco.log
     check fast-clocks-base make GRADE=fast VARIANT=base clocks
     check fast-vt-base make GRADE=fast VARIANT=base vt
     check fast-floorplan-base make GRADE=fast VARIANT=base check

@@ -52,7 +52,8 @@ else
         --file build/fast/$variant/final/lze.def --what "fast grade $variant"
 fi
 step views make $grade THREADS=$threads views
-step flow-results python3 scripts/check_flow.py --variant $variant --build build/fast
+step flow-results python3 scripts/check_flow.py --variant $variant --build build/fast \
+    --route-log build/fast/$variant/route_eco/route_eco.log
 step clocks make $grade clocks
 step vt make $grade vt
 step floorplan make $grade check
