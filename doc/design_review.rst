@@ -4,7 +4,8 @@ Ardara-LZE design review
 
 The plan was checked before design work by working concrete cases through it, and the faults that could be
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
-way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5). Tests are named by their
+way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), and the plan of the fast grade
+against the released project (F1 to F4). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -164,3 +165,42 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        recorded one.
      - Run r10 (a start database whose DEF differs from the recorded one is refused), release run r11 (both
        start databases built at four threads pass the check)
+   * - F1
+     - Area at the start of placement: the base started at 56.98% and the floorplan check fails more than one
+       point off 57%, so about 1.5% of cell area is in hand (ECO 1 took part of it). Synthesis pushed 83 ps
+       harder could spend it in the frozen outline.
+     - high
+     - An area budget in the plan (Fast grade, Area budget): the base within the floorplan check's window, the
+       drop's listed miss as it stands; speed from Vt swaps and repair after the start of placement, which the
+       start figure does not count. A miss would get a pending key of the grade's own.
+     - The floorplan check on both grade layouts (``make GRADE=fast check``, run r12)
+   * - F2
+     - Released layouts drifting unseen: CI compared only release 1.0 base's DEF (through the ECO start check);
+       release 1.0's drop and release 1.1's finished DEFs were compared nowhere, while the grade edits shared
+       scripts (clock tree, hold repair, settings, constraints, the route gate).
+     - high
+     - Release 1.1's finished MD5s are recorded beside release 1.0's (``eco/finished.md5``). CI compares every
+       released DEF it builds (release 1.0 base and drop, release 1.1 base), and ``make signoff`` compares all
+       four, with ``scripts/check_md5.py``; a mismatch fails.
+     - ``tests/test_check_md5.py`` (a changed, a missing and a mis-recorded layout fail), the check on a copy of
+       release 1.1's base DEF with one line added (run r12), CI's MD5 lines and the release run's
+   * - F3
+     - Record rows from another layout: ``--release`` compares figures within 2% of the record, and the flow
+       gives another layout at eight threads than at four, so rows from a developer build would judge another
+       layout than the release builds.
+     - medium
+     - The recording run is ``make signoff``'s own build of the grade at four threads, as a numbered run, and
+       the grade's finished DEF MD5s (``runs/fast.md5``) are committed beside its rows and checked by the
+       release run.
+     - Recording run r12, release run r13 (its ``md5: PASS fast grade`` lines)
+   * - F4
+     - The period in many places: 952 stood in create_clock, the reset bound, the two crossing bounds and the
+       route stage's gate, and synthesis, the views and the mode SDCs read the constraint files by fixed
+       names. A grade SDC of its own would leave synthesis and the views at 952 ps, and a create_clock alone
+       would leave the crossing and reset bounds there.
+     - high
+     - One period variable (``CORE_PERIOD_NS`` in make, ``LZE_CORE_PERIOD_NS`` to the tools, ``core_period`` in
+       ``constraints/lze_period.sdc``), default 0.952 ns, feeding all of these, and set in the grade
+       configuration's ``[[mode]] vars``.
+     - The sign-off sdc, constrained and exceptions checks of the grade, and its views' SDC read at 0.869 ns
+       (runs r12 and r13); releases 1.0 and 1.1 rebuilt with the variable keep their MD5s

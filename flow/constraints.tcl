@@ -13,7 +13,7 @@ set_case_analysis 0 [get_ports scan_mode]
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
 set_propagated_clock [all_clocks]
 
-# Hold repair at both corners
+# Hold repair at both corners, to the flow's hold margin unless a margin is given
 # The SRAM clock pins get a hold uncertainty above the constraints' 10 ps for the repair alone, so that
 # their inputs are repaired to the wider margin. Reports and sign-off see the constraints unchanged.
 # Two settings, both off in the released flow (flow/settings.tcl), shape where hold delay goes:
@@ -22,7 +22,8 @@ set_propagated_clock [all_clocks]
 #   them all, where it would also delay the registers whose clocks come early.
 # - scan_cross_leaf_hold_margin: a scan link whose two flops hang on different clock leaves sees the skew
 #   between the leaves, so its capturing flop gets this much more hold margin in the repair.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} { set margin $::hold_margin }
     set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "name == clk"]
     set_clock_uncertainty -hold [expr {10 + $::sram_hold_margin}] $sram_clocks
     set scan_clocks {}
@@ -39,7 +40,7 @@ proc repair_hold {} {
         puts "repair_hold: [llength $kept] trunk nets from input ports kept from hold repair"
         if {[llength $kept]} { set_dont_touch [get_nets $kept] }
     }
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $margin
     if {[llength $kept]} { unset_dont_touch [get_nets $kept] }
     unset_clock_uncertainty -hold $sram_clocks
     if {[llength $scan_clocks]} { unset_clock_uncertainty -hold [get_pins $scan_clocks] }

@@ -10,9 +10,13 @@ set scan_cross_leaf_hold_margin 15
 # Scan chains are reordered by clock leaf after the tree, so that few links cross leaves at all.
 set scan_order_by_leaf 1
 
-# Timing ECO on the routed database (flow/route_eco.tcl): up to three rounds of repair on extracted wires,
-# aiming at 10 ps of setup and 5 ps of hold slack above the flow's hold margins, mainly for slew and
-# capacitance misses that hold delay left on long nets.
+# Timing ECO on the routed database (flow/route_eco.tcl): a round runs while a slew or capacitance limit is
+# broken or slack is under the floors, three rounds at most. Repair aims at 10 ps of setup and 5 ps of hold
+# slack (the SRAM and scan margins of the hold repair on top), and keeps 10% of the electrical limits in hand
+# for the wires that routing adds.
 set route_eco_rounds 3
+set route_eco_setup_floor 5
+set route_eco_hold_floor 5
 set route_eco_setup_margin 10
 set route_eco_hold_margin 5
+set route_eco_electrical_margin 10
