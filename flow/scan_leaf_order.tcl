@@ -30,6 +30,22 @@ proc link_source {iterm via_name} {
     return ""
 }
 
+# Flop that drives a scan output's net, through buffers and inverters
+proc link_source_of_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} { return $inst }
+        if {![regexp {^(BUF|HB|INV)} $master]} { return "" }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 # Chains as lists of flops, from each flop's scan input back to its source
 set succ {}
 set heads {}
@@ -57,6 +73,7 @@ proc chain_flops {index} {
 }
 set before 0
 set after 0
+set new_orders {}
 for {set index 0} {$index < 16} {incr index} {
     set flops [chain_flops $index]
     set last [lindex $flops end]
@@ -87,25 +104,21 @@ for {set index 0} {$index < 16} {incr index} {
             set leaf $here
         }
     }
-    # Stitch in the new order, each scan input on its source's own net; the scan output stays on the same last
-    # flop, and the first scan input keeps its port's path.
+    # Stitch in the new order: the first flop takes the net that fed the old first one (the port's path), each
+    # other flop its source's own net; the scan output stays on the same last flop.
+    set port_net [[[lindex $flops 0] findITerm SI] getNet]
     set previous ""
     foreach inst $order {
-        if {$previous ne ""} {
-            set pin [$inst findITerm SI]
-            $pin disconnect
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        if {$previous eq ""} {
+            $pin connect $port_net
+        } else {
             $pin connect [[$previous findITerm QN] getNet]
         }
         set previous $inst
     }
-    if {[lindex $order 0] ne [lindex $flops 0]} {
-        set pin [[lindex $flops 0] findITerm SI]
-        set port_net [$pin getNet]
-        $pin disconnect
-        set pin [[lindex $order 0] findITerm SI]
-        $pin disconnect
-        $pin connect $port_net
-    }
+    dict set new_orders $index $order
 }
 # Buffers and inverters of the old links that now drive nothing go, with their nets
 set removed 0
@@ -124,4 +137,30 @@ for {set pass 0} {$pass < 32} {incr pass} {
     incr removed $gone
     if {!$gone} break
 }
-puts "scan_leaf_order: links between two clock leaves $before before, $after after; $removed link cells removed"
+
+# Each chain traced again from its port must be the new order, with every scan flop on a chain
+set succ {}
+set heads {}
+array set seen_via {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set source [link_source [$inst findITerm SI] seen_via]
+    if {$source eq ""} { error "scan_leaf_order: the scan input of [$inst getName] is left without a source" }
+    if {[string match scan_in* $source]} {
+        dict set heads $source $inst
+    } else {
+        if {[dict exists $succ $source]} { error "scan_leaf_order: [$source getName] feeds two scan inputs" }
+        dict set succ $source $inst
+    }
+}
+set total 0
+dict for {index order} $new_orders {
+    set traced [chain_flops $index]
+    if {$traced ne $order} { error "scan_leaf_order: chain $index does not trace as stitched" }
+    set out [[$block findBTerm "scan_out\[$index\]"] getNet]
+    if {[link_source_of_port $out] ne [lindex $order end]} { error "scan_leaf_order: chain $index does not end on its scan_out" }
+    incr total [llength $traced]
+}
+set scan_flops [llength [lmap inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]]
+if {$total != $scan_flops} { error "scan_leaf_order: $total flops on the chains, $scan_flops scan flops" }
+puts "scan_leaf_order: links between two clock leaves $before before, $after after; $removed link cells removed; $total flops on 16 chains traced again"
