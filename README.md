@@ -12,6 +12,58 @@ tokens, and the drop adds rep1 to rep3.
 The picture is the routed ECO 1 base of release run r11 (SRAMs in green, two tiers of four lanes around the
 central channel).
 
+## Release 1.2 (in progress): the fast grade
+
+The fast grade is release 1.1 (ECO 1 included, both revisions) laid out anew at core_clk 1.15 GHz (0.869 ns), in
+release 1.1's outline and pin map, with every other target unchanged. `make GRADE=fast VARIANT=base|drop finish`
+builds it in `build/fast/VARIANT/` at four threads: synthesis of the patched copy at the grade's period, the
+whole layout flow with the grade's settings (`flow/grade_fast.tcl`), and a timing ECO stage on the routed
+database. The period is one variable (`CORE_PERIOD_NS`, default 0.952 ns) that reaches synthesis, every layout
+stage, the views and the sign-off configurations through `constraints/lze_period.sdc`. The
+[plan](doc/plan.rst)'s Fast grade section gives the budgets and the means, and the
+[design review](doc/design_review.rst) cases F1 to F4.
+
+Status: **not signed off yet.** The recording run of `make signoff SIGNOFF_FLAGS=--record` (run r12) was
+started on commit be45d18; the release run with `--release` from a fresh clone has not been run. Until both
+have run, release 1.1 stays the released state. The first full try of the recording run, on commit a4402a6,
+ended SIGNOFF FAIL for both grade revisions on one fault of the new scan reorder, which left six scan inputs
+open (structure and constrained checks, and the project's scan and equivalence checks); its other 28 checks
+passed. Commit be45d18 mends the reorder and makes the stage trace every chain again before it goes on.
+[runs/r12-fast-grade-recording.rst](runs/r12-fast-grade-recording.rst) keeps what that try gave.
+
+Figures of that try (sign-off command at SS for setup and FF for hold; clock, threshold and floorplan figures
+from the project's scripts on the same layouts). The scan fix changes only scan links, so the next run will
+differ somewhat.
+
+| Target | Limit | Fast base | Fast drop | Release 1.1 (r11) base, drop |
+| --- | --- | --- | --- | --- |
+| core_clk, func, setup at SS | no negative slack at 0.869 ns | +23.9 ps | +35.2 ps | +32.3, +43.0 ps at 0.952 ns |
+| Hold at FF | no negative slack | +12.6 ps | +12.0 ps | +12.8, +12.7 ps |
+| core_clk insertion at SS | at most 380 ps | 344.5 ps | 344.5 ps | 332.2, 333.1 ps |
+| core_clk skew at SS | at most 60 ps | 42.5 ps | 43.0 ps | 51.0, 38.0 ps |
+| SLVT share | at most 25% | 9.10% | 9.04% | 11.6%, 9.6% |
+| Utilization at placement start | 57% base (one point), about 62% drop | 57.58% | 58.68% (listed miss) | 56.98%, 58.14% |
+| Power at TT, workload run | | 209.2 mW | 210.2 mW | 200.7, 202.0 mW |
+| Lane chunk cycles | at most 74,400 | 74,296 | 74,296 | 74,296 |
+
+What the grade changed, physical means only (no RTL change was needed):
+
+- Synthesis at 0.869 ns took the fallback counter, the sequencer's row split, the packer's record path and the
+  range coder's bound past the period with 0.2% more synthesized area than at 0.952 ns.
+- Hold delay from the stream input ports goes on the branches that need it: nets that lead on to more than
+  four registers are kept from hold repair, so out_tready and raw_tvalid no longer carry hold buffers on their
+  trunks (worst out_tready path +35.4 ps base, from -58.8 ps on release 1.1's layout read at 0.869 ns).
+- Scan chains are reordered by clock leaf once the tree stands (7,504 links crossing leaves to about 716 in the
+  base), and the links that still cross get 15 ps more hold margin in repair.
+- A timing ECO on the routed database clears what routing leaves (one slew miss on the drop's raw RAM write bus).
+
+What stays open: the recording run r12 and the release run (`make signoff` from a fresh clone, which compares
+release 1.0's and 1.1's DEFs by MD5 and the grade's with `runs/fast.md5`), the grade's rows in
+`runs/signoff.csv`, and CI with the grade added, which has not been run from a fresh clone yet. The drop's
+utilization miss stands as listed. The layout scripts `flow/cts.tcl` and `flow/finish.tcl` still use two
+commands of the router's own (`set_net_routing`, `check_wiring`), kept so that releases 1.0 and 1.1 build byte
+for byte.
+
 ## Release 1.1
 
 Release 1.1 is ECO 1: a register CHUNKS_FALLBACK (0x0D) that counts the chunks that fell back to the stored
