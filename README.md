@@ -172,11 +172,13 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks. Prints one line a check and `N passed, N failed`. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks. Prints one line a check and `N passed, N failed`. |
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.1: both ECO revisions side by side from a clean build, each through release 1.0's flow, the ECO stage, views, the project's own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). Logs go to `build/release/`. 63 minutes in run r11. |
+| `make signoff` | Release 1.2: both revisions side by side from a clean build, each rebuilding release 1.0's and 1.1's layouts and comparing their DEFs with `eco/start.md5` and `eco/finished.md5`, then the fast grade's flow at four threads, its DEF against `runs/fast.md5`, views, own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff-1.1` | Release 1.1's sign-off of both ECO revisions (63 minutes in run r11). |
+| `make GRADE=fast VARIANT=base finish` | The fast grade of a revision in `build/fast/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `grade-config` and `class-report` take `GRADE=fast` too. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
 
 ## Layout of the repository
