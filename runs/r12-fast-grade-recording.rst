@@ -76,3 +76,21 @@ Checks of the project's own seen to fail here
   54f47dcc133b190876ab701e40596bab, the record eco/finished.md5 has ca7d7fc9a5afc5efaf07634df10dd227`` (exit 1).
 - The scan reorder's chain trace on one planted open scan input: ``scan_leaf_order: the scan input of
   g_lane\[4\].u_lane.u_seq.fetch_position\[5\]$_DFFE_PP_ is left without a source``.
+
+Second try (commit be45d18), the recording run
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on be45d18 in the working tree, with release 1.0's and 1.1's layouts
+already built there (their MD5s checked again), took 1,957 s and ended ``make signoff: 1957 s, PASS``::
+
+    SIGNOFF PASS lze-fast-base: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS lze-fast-drop: 30 passed; not applicable: antenna, rebuilt, levels, record
+    base figures: power_mw=209.34 period_ns=0.869 setup_slack_ns=0.018817 hold_slack_ns=0.013668 cell_area_um2=12553
+    drop figures: power_mw=210.14 period_ns=0.869 setup_slack_ns=0.040054 hold_slack_ns=0.009996 cell_area_um2=12750
+    RECORD base grade DEF md5 8350c51f42f7fa1e7905fd226aac1b2b
+    RECORD drop grade DEF md5 6874d9a2bf26587e2cbdc6ae76810aeb
+
+Every step passed on both revisions: the four released MD5s, flow, views, flow results, clocks, SLVT share,
+floorplan, class report, scan shift through 16 chains, equivalence, the four-state reset check, the status wrap
+and the configuration. Its figures are the grade's rows in runs/signoff.csv, and the DEF sums are in
+runs/fast.md5. The release run with ``--release`` from a fresh clone has not been run.

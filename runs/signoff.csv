@@ -55,3 +55,31 @@ lze-eco-drop,setup_slack_ns,0.042979
 lze-eco-drop,synth_cells,70499
 lze-eco-drop,timed_endpoints,69093
 lze-eco-drop,wire_length_um,773530
+lze-fast-base,bench_lane_chunk_cycles,74296
+lze-fast-base,cell_area_um2,12553.1
+lze-fast-base,core_area_um2,53214.7
+lze-fast-base,die_area_um2,55267.3
+lze-fast-base,excepted_endpoints,436
+lze-fast-base,exceptions,10
+lze-fast-base,hold_slack_ns,0.013668
+lze-fast-base,max_delays_ns,0.869
+lze-fast-base,period_ns,0.869
+lze-fast-base,power_mw,209.341
+lze-fast-base,setup_slack_ns,0.018817
+lze-fast-base,synth_cells,69989
+lze-fast-base,timed_endpoints,67938
+lze-fast-base,wire_length_um,708783
+lze-fast-drop,bench_lane_chunk_cycles,74296
+lze-fast-drop,cell_area_um2,12749.7
+lze-fast-drop,core_area_um2,53214.7
+lze-fast-drop,die_area_um2,55267.3
+lze-fast-drop,excepted_endpoints,436
+lze-fast-drop,exceptions,10
+lze-fast-drop,hold_slack_ns,0.009996
+lze-fast-drop,max_delays_ns,0.869
+lze-fast-drop,period_ns,0.869
+lze-fast-drop,power_mw,210.139
+lze-fast-drop,setup_slack_ns,0.040054
+lze-fast-drop,synth_cells,71438
+lze-fast-drop,timed_endpoints,69090
+lze-fast-drop,wire_length_um,722625

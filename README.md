@@ -23,8 +23,10 @@ stage, the views and the sign-off configurations through `constraints/lze_period
 [plan](doc/plan.rst)'s Fast grade section gives the budgets and the means, and the
 [design review](doc/design_review.rst) cases F1 to F4.
 
-Status: **not signed off yet.** The recording run of `make signoff SIGNOFF_FLAGS=--record` (run r12) was
-started on commit be45d18; the release run with `--release` from a fresh clone has not been run. Until both
+Status: **not released yet.** The recording run r12 (`make signoff SIGNOFF_FLAGS=--record` on commit be45d18)
+ended SIGNOFF PASS for lze-fast-base and lze-fast-drop with every own check passed: setup +18.8 ps (base) and
++40.1 ps (drop) at SS, hold +13.7 and +10.0 ps at FF, power 209.3 and 210.1 mW at TT. The release run with
+`--release` from a fresh clone has not been run. Until both
 have run, release 1.1 stays the released state. The first full try of the recording run, on commit a4402a6,
 ended SIGNOFF FAIL for both grade revisions on one fault of the new scan reorder, which left six scan inputs
 open (structure and constrained checks, and the project's scan and equivalence checks); its other 28 checks
