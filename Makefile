@@ -56,7 +56,7 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 
 include tools/tools.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS)
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 
 # Floorplan check

@@ -1,6 +1,7 @@
 # Clock tree: own core_clk trunk and spine, the tool's leaf trees, SRAM clocks on leaf-depth branches
 
 source flow/corners.tcl
+source tools/layout_hooks.tcl
 source flow/clock_latency.tcl
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(PLACE_DB)
@@ -160,7 +161,7 @@ create_ndr -name clock_trunk -width *1 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M5-M7 [lmap net $trunk_nets { get_nets [$net getName] }]
+route_nets_on_layers M5-M7 [lmap net $trunk_nets { get_nets [$net getName] }]
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
 # Leaf trees under the taps, the clock gates and ring_clk

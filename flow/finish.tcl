@@ -1,6 +1,7 @@
 # Finish: fill, final database, DEF and netlist, then extracted timing and the clock report
 
 source flow/corners.tcl
+source tools/layout_hooks.tcl
 source flow/timing_report.tcl
 source flow/clock_latency.tcl
 set stage_dir $::env(STAGE_DIR)
@@ -26,7 +27,7 @@ write_db $stage_dir/lze.odb
 write_def $stage_dir/lze.def
 write_verilog -remove_cells $fillers $stage_dir/lze.v
 write_abstract_lef -bloat_occupied_layers $stage_dir/lze.lef
-puts "finish: wiring faults [check_wiring]"
+puts "finish: wiring faults [wiring_fault_count]"
 
 # Extracted timing at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

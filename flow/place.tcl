@@ -1,6 +1,7 @@
 # Placement: scan swap, global placement, scan stitch, repair, detailed placement
 
 source flow/common.tcl
+source tools/layout_hooks.tcl
 set stage_dir $::env(STAGE_DIR)
 read_db $::env(FLOORPLAN_DB)
 set ::env(LZE_FREE_TEST) 1

@@ -76,7 +76,7 @@ foreach region $regions {
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow corner, functional mode, ideal clocks)" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
 
 # Congestion, from a trial global route of a copy
-set routable [check_routability -report_file $stage_dir/congestion.rpt]
+set routable [routability_estimate $stage_dir/congestion.rpt]
 puts $report "routability estimate: [expr {$routable ? {routes} : {does not route}}], crowded places in congestion.rpt"
 close $report
 report_design_area
