@@ -93,4 +93,4 @@ already built there (their MD5s checked again), took 1,957 s and ended ``make si
 Every step passed on both revisions: the four released MD5s, flow, views, flow results, clocks, SLVT share,
 floorplan, class report, scan shift through 16 chains, equivalence, the four-state reset check, the status wrap
 and the configuration. Its figures are the grade's rows in runs/signoff.csv, and the DEF sums are in
-runs/fast.md5. The release run with ``--release`` from a fresh clone has not been run.
+runs/fast.md5. The release run from a fresh clone is run r13 (runs/r13-release-1.2.rst).

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
-in functional mode, in ps. Each run has a record beside this table.
+in functional mode, in ps; the fast grade's rows (r12, r13) at core_clk 0.869 ns, the others at 0.952 ns.
+Each run has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,43 @@ in functional mode, in ps. Each run has a record beside this table.
      - 0
      - 0
      - 12,858 cells, 55,267 die
+   * - r12
+     - be45d18
+     - fast base
+     - recording sign-off, PASS (first try on a4402a6 failed on six open scan inputs)
+     - +18.8 (sign-off)
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 12,553 cells, 55,267 die
+   * - r12
+     - be45d18
+     - fast drop
+     - recording sign-off, PASS (first try on a4402a6 failed on six open scan inputs)
+     - +40.1 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 12,750 cells, 55,267 die
+   * - r13
+     - 77cb205
+     - fast base
+     - release sign-off, PASS
+     - +18.8 (sign-off)
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 12,553 cells, 55,267 die
+   * - r13
+     - 77cb205
+     - fast drop
+     - release sign-off, PASS
+     - +40.1 (sign-off)
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 12,750 cells, 55,267 die
