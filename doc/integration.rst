@@ -328,47 +328,57 @@ streams or the south pins to the wrong side, and the clock entry away from the s
 own on the register ring, one hop apart if they are neighbours, and each has its own 16 scan chains, so the
 controller's test plan sees 32. Each copy has its own core_rst_n shared with its match finder and DMA engine,
 and the two core_clk pins are balanced to the spine with the figures above.
-Fast grade (release 1.2, not yet signed off)
-============================================
+Fast grade (release 1.2)
+========================
 
 The fast grade runs core_clk at 1.15 GHz (0.869 ns) in the same outline, pins, supply straps and clock entry as
-releases 1.0 and 1.1, so it drops into the same place. It is a new layout, so its cells, tree and scan chains
-differ from release 1.1's. Figures here are from the first try of the recording run r12 (commit a4402a6),
-which failed sign-off on six open scan inputs; they will be replaced by the release run's.
+releases 1.0 and 1.1, so it drops into the same place; the sign-off command's frozen check held its ports, pins,
+pin order and outline to release 1.1's finished base with no change. It is a new layout, so its cells, tree and
+scan chains differ from release 1.1's. Figures here are from the release run r13 (commit 77cb205), whose
+finished DEFs are byte for byte those of the recording run r12.
 
 Views: ``make GRADE=fast VARIANT=base views`` (or ``drop``) writes the same files as for the releases to
 ``build/fast/VARIANT/views/``. The SDC of each mode and the Liberty views are written with core_clk at 869 ps,
 and so are the functional mode's reset and crossing bounds; the shift mode's clocks stay at 10 ns, with its
-crossing bounds at one functional core period.
+crossing bounds at one functional core period. Each corner's Liberty view is written in a session that loads
+that corner alone, from constraints without the port driving cell.
 
-Clock arrivals of core_clk at SS, registers and SRAM clock pins, extracted parasitics:
+Clock arrivals at SS, registers and SRAM clock pins, extracted parasitics (``make GRADE=fast clocks``):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - core_clk at SS
+   * - Clock at SS
      - Fast base
      - Fast drop
-   * - Earliest (ps)
-     - 302.0
-     - 301.6
-   * - Latest, the insertion delay (ps)
-     - 344.5
-     - 344.5
-   * - Skew (ps)
-     - 42.5
-     - 43.0
+   * - core_clk earliest (ps)
+     - 301.2
+     - 300.3
+   * - core_clk latest, the insertion delay (ps)
+     - 345.3
+     - 343.5
+   * - core_clk skew (ps)
+     - 44.1
+     - 43.3
+   * - ring_clk earliest, latest (ps)
+     - 73.7, 76.8
+     - 87.6, 90.4
 
-The insertion is about 12 ps later than release 1.1's, so a controller that swaps releases rebalances the block's
-core_clk pin by that much.
+The core_clk insertion is 10 to 13 ps later than release 1.1's (332.2 and 333.1 ps), so a controller that swaps
+releases rebalances the block's core_clk pin by that much. The sign-off command read the core_clk port registers'
+skew at SS as 18.6 ps (base) and 18.7 ps (drop) in the functional mode, against its bound of 43.45 ps.
 
 Port budgets by mode: the controller's shares are the same absolute times as in the releases (380 ps on the west
 streams, 475 ps on the east stream, 2,250 ps on the ring in the functional mode, 2,000 ps on every port in
 shift). The block's share in the functional mode shrinks with the period: 869 - 30 - 380 = 459 ps on the west
 streams and 869 - 30 - 475 = 364 ps on the east stream, counted from the mean clock arrival.
 
-Power and IR drop: the workload run at TT takes 209.2 mW (base) and 210.2 mW (drop) at 1.15 GHz, against 200.7
-and 202.0 mW in release 1.1 at 1.05 GHz; the SRAM share is the same estimate from the typical-only view. The
-sign-off command's static drop check passed on both grade layouts in that try at the grade's own power; its
-figures are in the run's report, not yet copied here.
+Timing at sign-off: setup at SS +18.8 ps (base) and +40.1 ps (drop) in the functional mode, +548 and +605 ps in
+shift; hold at FF +13.7 and +10.0 ps. The base's worst path runs from out_tready into the output skid buffer, so
+the east stream's ready is the input with the least room in the grade.
+
+Power and IR drop: the workload run at TT takes 209.3 mW (base) and 210.1 mW (drop) at 1.15 GHz, against 200.7
+and 202.0 mW in release 1.1 at 1.05 GHz; 172.5 mW of it is the SRAMs' share, the same estimate from their
+typical-only view. The sign-off command's static drop at the grade's own power is 0.42% on VDD and 0.39% on VSS
+(base) and 0.40% and 0.36% (drop), with the supplies ideal at the 24 pin shapes of each rail on M9.
