@@ -356,8 +356,8 @@ ifneq ($(filter 1,$(ECO))$(GRADE),)
 xcheck $(EQUIV_DIR)/in/reference.v: $(ECO_SRC)/applied
 endif
 
-# The README's picture of the routed ECO base, made smaller
-doc/layout.png: build/eco/base/final.png
+# The README's picture of the routed fast grade base, made smaller
+doc/layout.png: build/fast/base/final.png
 	convert $< -resize 640x -colors 64 $@
 
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no

@@ -7,12 +7,12 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Routed ECO base layout](doc/layout.png)
+![Routed fast grade base layout](doc/layout.png)
 
-The picture is the routed ECO 1 base of release run r11 (SRAMs in green, two tiers of four lanes around the
+The picture is the routed fast grade base of release run r13 (SRAMs in green, two tiers of four lanes around the
 central channel).
 
-## Release 1.2 (in progress): the fast grade
+## Release 1.2: the fast grade
 
 The fast grade is release 1.1 (ECO 1 included, both revisions) laid out anew at core_clk 1.15 GHz (0.869 ns), in
 release 1.1's outline and pin map, with every other target unchanged. `make GRADE=fast VARIANT=base|drop finish`
@@ -23,30 +23,41 @@ stage, the views and the sign-off configurations through `constraints/lze_period
 [plan](doc/plan.rst)'s Fast grade section gives the budgets and the means, and the
 [design review](doc/design_review.rst) cases F1 to F4.
 
-Status: **not released yet.** The recording run r12 (`make signoff SIGNOFF_FLAGS=--record` on commit be45d18)
-ended SIGNOFF PASS for lze-fast-base and lze-fast-drop with every own check passed: setup +18.8 ps (base) and
-+40.1 ps (drop) at SS, hold +13.7 and +10.0 ps at FF, power 209.3 and 210.1 mW at TT. The release run with
-`--release` from a fresh clone has not been run. Until both
-have run, release 1.1 stays the released state. The first full try of the recording run, on commit a4402a6,
-ended SIGNOFF FAIL for both grade revisions on one fault of the new scan reorder, which left six scan inputs
-open (structure and constrained checks, and the project's scan and equivalence checks); its other 28 checks
-passed. Commit be45d18 mends the reorder and makes the stage trace every chain again before it goes on.
-[runs/r12-fast-grade-recording.rst](runs/r12-fast-grade-recording.rst) keeps what that try gave.
+Release 1.2 is the commit that carries this README. The commits since 77cb205 change only documents, run records
+and the make rule that draws the README's picture, so the release builds what 77cb205 builds. In r13, `make
+signoff` ran once, as one command, on a fresh clone of 77cb205 with `build/` empty, in 78 minutes: for each
+revision side by side it rebuilt releases 1.0 and 1.1 and compared their four DEFs with `eco/start.md5` and
+`eco/finished.md5` (all equal), built the grade at four threads and compared its DEF with the recording run r12's
+in `runs/fast.md5` (equal, so the record check judged the same layouts), ran the own checks and signed off with
+`--release`:
 
-Figures of that try (sign-off command at SS for setup and FF for hold; clock, threshold and floorplan figures
-from the project's scripts on the same layouts). The scan fix changes only scan links, so the next run will
-differ somewhat.
+    SIGNOFF PASS lze-fast-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-fast-drop: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed on both grade layouts: flow results, clock insertion and skew, SLVT share, floorplan and
+pins, the class report, scan shift through all 16 chains, equivalence with the patched RTL, the four-state reset
+check and the status block's wrap. [runs/r13-release-1.2.rst](runs/r13-release-1.2.rst) keeps the result lines
+and excerpts of the sign-off reports, [runs/r12-fast-grade-recording.rst](runs/r12-fast-grade-recording.rst) the
+recording run (whose first try failed on six open scan inputs of the new scan reorder, mended in be45d18), and the
+[integration notes](doc/integration.rst) the views, clock arrivals, port budgets and power.
+
+Figures of r13 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold and
+floorplan figures from the project's scripts on the same layouts):
 
 | Target | Limit | Fast base | Fast drop | Release 1.1 (r11) base, drop |
 | --- | --- | --- | --- | --- |
-| core_clk, func, setup at SS | no negative slack at 0.869 ns | +23.9 ps | +35.2 ps | +32.3, +43.0 ps at 0.952 ns |
-| Hold at FF | no negative slack | +12.6 ps | +12.0 ps | +12.8, +12.7 ps |
-| core_clk insertion at SS | at most 380 ps | 344.5 ps | 344.5 ps | 332.2, 333.1 ps |
-| core_clk skew at SS | at most 60 ps | 42.5 ps | 43.0 ps | 51.0, 38.0 ps |
-| SLVT share | at most 25% | 9.10% | 9.04% | 11.6%, 9.6% |
+| core_clk, func, setup at SS | no negative slack at 0.869 ns | +18.8 ps | +40.1 ps | +32.3, +43.0 ps at 0.952 ns |
+| Hold at FF, every mode | no negative slack | +13.7 ps | +10.0 ps | +12.8, +12.7 ps |
+| ring_clk 200 MHz, scan shift 100 MHz | no negative slack | met, +548 ps worst shift setup | met, +605 ps | +409, +435 ps |
+| core_clk insertion at SS | at most 380 ps | 345.3 ps | 343.5 ps | 332.2, 333.1 ps |
+| core_clk skew at SS, SRAM clock pins included | at most 60 ps | 44.1 ps | 43.3 ps | 51.0, 38.0 ps |
+| SLVT share of cells | at most 25% | 10.12% | 10.79% | 11.6%, 9.6% |
 | Utilization at placement start | 57% base (one point), about 62% drop | 57.58% | 58.68% (listed miss) | 56.98%, 58.14% |
-| Power at TT, workload run | | 209.2 mW | 210.2 mW | 200.7, 202.0 mW |
-| Lane chunk cycles | at most 74,400 | 74,296 | 74,296 | 74,296 |
+| Static IR drop per rail at the grade's power | at most 3% | 0.42% (estimate) | 0.40% (estimate) | 0.42%, 0.39% |
+| Power at TT, workload run | | 209.3 mW | 210.1 mW | 200.7, 202.0 mW |
+| Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 |
+| Cells of the finished layout, no taps or fill | | 87,621 | 88,599 | 87,730, 89,328 |
+| Outline, pins | release 1.1's | frozen check: 0 changes | 0 changes | |
 
 What the grade changed, physical means only (no RTL change was needed):
 
@@ -54,17 +65,34 @@ What the grade changed, physical means only (no RTL change was needed):
   range coder's bound past the period with 0.2% more synthesized area than at 0.952 ns.
 - Hold delay from the stream input ports goes on the branches that need it: nets that lead on to more than
   four registers are kept from hold repair, so out_tready and raw_tvalid no longer carry hold buffers on their
-  trunks (worst out_tready path +35.4 ps base, from -58.8 ps on release 1.1's layout read at 0.869 ns).
-- Scan chains are reordered by clock leaf once the tree stands (7,504 links crossing leaves to about 716 in the
-  base), and the links that still cross get 15 ps more hold margin in repair.
-- A timing ECO on the routed database clears what routing leaves (one slew miss on the drop's raw RAM write bus).
+  trunks (out_tready's worst path -58.8 ps on release 1.1's layout read at 0.869 ns, +12.5 ps in the flow's own
+  timing on the grade base and +18.8 ps at sign-off, where it is the base's worst path).
+- Scan chains are reordered by clock leaf once the tree stands (links crossing leaves from 7,549 to 720 in the
+  base and from 7,968 to 781 in the drop, in r13), each chain is traced again from its port, and the links that
+  still cross get 15 ps more hold margin in repair.
+- A timing ECO on the routed database clears what routing leaves (one slew miss on the drop's raw RAM write bus,
+  268 nets routed again; nothing in the base).
 
-What stays open: the recording run r12 and the release run (`make signoff` from a fresh clone, which compares
-release 1.0's and 1.1's DEFs by MD5 and the grade's with `runs/fast.md5`), the grade's rows in
-`runs/signoff.csv`, and CI with the grade added, which has not been run from a fresh clone yet. The drop's
-utilization miss stands as listed. The layout scripts `flow/cts.tcl` and `flow/finish.tcl` still use two
-commands of the router's own (`set_net_routing`, `check_wiring`), kept so that releases 1.0 and 1.1 build byte
-for byte.
+Thin margins, and what stays open:
+
+- The base's setup margin is +18.8 ps and the drop's hold margin +10.0 ps, both at sign-off. The record check
+  holds later builds within 2% of r12's figures, and the DEF MD5s in `runs/fast.md5` to the same layouts.
+- The drop's utilization miss stands as listed in [signoff/pending](signoff/pending) (58.68% in the grade).
+- The DRC deck runs on a fifth of the die's 10 um windows, the kit has no device-level LVS deck, and the SRAMs
+  are black boxes with a typical-only view, as in release 1.1.
+- The bench applies core_clk at 0.87 ns, its clock's resolution, against the grade's 0.869 ns.
+- The grade keeps release 1.1's RTL and bench, so the mutants that survive are release 1.0's (90% killed in
+  both grade revisions' sign-off runs).
+
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of 77cb205 with an empty HOME: 52 passed, 0
+failed, in 1,698 s, while r13 ran beside it. It adds to release 1.1's checks the MD5 test, the MD5 of every
+released DEF it builds, lock, design and bench of both grade revisions, and the grade base's whole flow with its
+MD5 against `runs/fast.md5` and its own checks.
+
+The layout scripts keep to OpenROAD's commands: the three commands of the router's own that they need (the clock
+trunks' layer range, placement's trial route and the finished layout's wiring check) stand behind procedures in
+`tools/layout_hooks.tcl`, which [tools/README.rst](tools/README.rst) describes. Releases 1.0, 1.1 and the grade
+built with the hooks in r13 are byte for byte the recorded layouts.
 
 ## Release 1.1
 
@@ -76,9 +104,9 @@ release 1.0's RTL and layout scripts are unchanged, the change is a patch in `ec
 and the ECO stage patches the new logic into each revision's routed database, with every release 1.0 cell left
 where it was. The [plan](doc/plan.rst)'s ECO 1 section describes the stage.
 
-Release 1.1 is the commit that carries this README. The commits since bf23453 change only documents, run
-records, tool notes, the pending row's wording and the make rule that draws the README's picture, so the
-release builds what bf23453 builds. In r11, `make signoff` ran once, as one command, on a fresh
+Release 1.1 is commit ec96acd. The commits from bf23453 to it change only documents, run records, tool notes,
+the pending row's wording and the make rule that draws the README's picture, so the release builds what bf23453
+builds. In r11, `make signoff` (since then `make signoff-1.1`) ran once, as one command, on a fresh
 clone of bf23453 with `build/` empty: it built release 1.0's databases at four threads, checked their hashes,
 ran the ECO stages and signed off both ECO revisions with `--release`, side by side, in 63 minutes:
 
@@ -140,7 +168,8 @@ again at four threads and checks the MD5 of their DEFs against `eco/start.md5`.
 
 ## Targets and results
 
-The figures are those of the ECO 1 revisions in release run r11. Setup, hold, IR drop and power are the sign-off
+At 1.05 GHz, the figures are those of the ECO 1 revisions in release run r11 (release 1.1); the fast grade's are
+under Release 1.2 above. Setup, hold, IR drop and power are the sign-off
 command's (the same as in [runs/signoff.csv](runs/signoff.csv)), at SS for setup and FF for hold, with extracted
 parasitics. Clock, threshold and size figures come from the project's own scripts on the same layouts.
 Release 1.0's figures (r09) are in brackets where they differ.
@@ -178,7 +207,7 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.2: both revisions side by side from a clean build, each rebuilding release 1.0's and 1.1's layouts and comparing their DEFs with `eco/start.md5` and `eco/finished.md5`, then the fast grade's flow at four threads, its DEF against `runs/fast.md5`, views, own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff` | Release 1.2: both revisions side by side from a clean build, each rebuilding release 1.0's and 1.1's layouts and comparing their DEFs with `eco/start.md5` and `eco/finished.md5`, then the fast grade's flow at four threads, its DEF against `runs/fast.md5`, views, own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/` (78 minutes in run r13). |
 | `make signoff-1.1` | Release 1.1's sign-off of both ECO revisions (63 minutes in run r11). |
 | `make GRADE=fast VARIANT=base finish` | The fast grade of a revision in `build/fast/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `grade-config` and `class-report` take `GRADE=fast` too. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
@@ -196,7 +225,7 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `flow/` | Layout stages in OpenROAD Tcl, the ECO stage with its netlist patch script, and the floorplan and pin scripts |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and CI |
-| `signoff/` | Sign-off configuration of release 1.0, the ECO revisions' template, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions and the fast grade, the locked limits and the pending list |
 | `designs/` | Design files of the two revisions |
-| `eco/` | The ECO 1 patch of the sources and the recorded hashes of release 1.0's databases |
-| `runs/` | The table of runs and a record of each run that decided something |
+| `eco/` | The ECO 1 patch of the sources and the recorded MD5s of release 1.0's and release 1.1's finished DEFs |
+| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the fast grade's DEF MD5s |
