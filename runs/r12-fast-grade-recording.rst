@@ -18,7 +18,7 @@ there. Both grade revisions ended SIGNOFF FAIL::
 Both failures, and the project's scan and equivalence checks, came from one fault of the new scan reorder by
 clock leaf: where a chain's first flop moved, the port's net was read after the old first flop had been
 restitched, and six scan inputs of each revision were left open (for example
-``g_lane[0].u_lane.u_token_queue.entries[3][9]$_DFFE_PP_.SI``; eqcheck exit 3, candidate-undriven-net). Its
+``g_lane[0].u_lane.u_token_queue.entries[3][9]$_DFFE_PP_.SI``; the equivalence check failed on an undriven net). Its
 figures were written to runs/signoff.csv and taken back, since the run failed. Commit be45d18 mends the reorder
 and has the stage trace every chain again from its port before it goes on; that trace stopped the stage on a
 planted open scan input.
