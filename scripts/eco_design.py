@@ -24,6 +24,8 @@ design["files"] = [in_copy(path) for path in design["files"]]
 design["bench"]["files"] = [in_copy(path) for path in design["bench"]["files"]]
 design["bench"]["data"] = [in_copy(path) for path in design["bench"]["data"]]
 design["model"] = in_copy(design["model"])
+if (Path(args.copy) / design.get("spec", "")).is_file():
+    design["spec"] = in_copy(design["spec"])
 
 # The bench reads its vectors below the project's root, so each run is told the copy's folder
 cases = in_copy("tests/cases")
