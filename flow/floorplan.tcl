@@ -89,5 +89,10 @@ source $stage_dir/pins.tcl
 # Power grid
 source flow/pdn.tcl
 
+# Spare cells, in the spare layouts only
+if {$spare_field} {
+    source flow/spares.tcl
+}
+
 write_db $stage_dir/lze.odb
 write_def $stage_dir/lze.def

@@ -33,12 +33,18 @@ set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
+if {$spare_field} { source flow/spare_dense.tcl }
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement
+if {$spare_field} {
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    }
+}
 improve_placement
 check_placement -verbose
 

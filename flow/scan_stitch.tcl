@@ -18,6 +18,7 @@ proc driver_of {net} {
 }
 set domain {}
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
     }

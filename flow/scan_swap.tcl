@@ -25,9 +25,14 @@ set chain_inputs [dict create core_clk [[$block findBTerm {scan_in[0]}] getNet] 
     ring_clk [[$block findBTerm {scan_in[15]}] getNet]]
 
 set swapped 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
     set name [$inst getName]
+    if {[string match ${spare_prefix}* $name]} {
+        incr spare_flops
+        continue
+    }
     set nets {}
     foreach pin {D CLK QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
     set domain [clock_port [dict get $nets CLK]]
@@ -42,6 +47,10 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 global_connect
-set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
-puts "scan_swap: $swapped registers swapped, $left plain flops left"
+set left [expr {[llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]] - $spare_flops}]
+if {$spare_flops} {
+    puts "scan_swap: $swapped registers swapped, $spare_flops spare flops skipped, $left plain flops left"
+} else {
+    puts "scan_swap: $swapped registers swapped, $left plain flops left"
+}
 if {$left} { error "scan_swap: $left flops have no scan twin" }

@@ -46,6 +46,17 @@ set scan_cross_leaf_hold_margin 0
 # 1 reorders each scan chain by clock leaf after the tree (flow/scan_leaf_order.tcl)
 set scan_order_by_leaf 0
 
+# Spare field (make SPARES=1, the spare layouts of the fast grade): groups of spare gates at the places of
+# flow/spare_map.tcl, built by the floorplan stage. Every group has its own tie cells. Plain groups take one of
+# the three extras in turn, dense groups take all three, and some groups hold two spare flops on core_clk.
+set spare_field [expr {[info exists ::env(LZE_SPARES)] && $::env(LZE_SPARES) eq "1"}]
+set spare_prefix spare_
+set spare_ties {TIEHIx1 TIELOx1}
+set spare_plain {NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1}
+set spare_extras {{AOI22x1 OAI22x1} {XOR2x1 XNOR2x1} {BUFx2 BUFx4}}
+set spare_flop DFFHQNx1
+set spare_vt R
+
 # Speed grade
 # A grade's own settings file, named by LZE_GRADE_SETTINGS (make GRADE=...), sets its values over the ones
 # above. Without it every stage keeps the values above, which are the released ones.

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Spare group map of the spare layouts (flow/spare_map.tcl).
+
+Dense groups go to the centres of the units where late changes are most likely, which the placement stage finds
+after global placement. Ordinary groups are added one by one where they reach the most row area that no group
+reaches yet, until every point of the rows of the given layout's floorplan lies within the design distance of a
+group.
+"""
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+import numpy
+
+# Units that get a dense group at the centre of their cells, in the order of the map
+DENSE_UNITS = [
+    ("status", r"u_status\."),
+    ("ring", r"u_ring\.(?!u_snapshot)"),
+    ("snapshot", r"u_ring\.u_snapshot\."),
+    ("packer", r"u_packer\.(?!u_out_skid)"),
+    ("out_skid", r"u_packer\.u_out_skid\."),
+] + [(f"seq{lane}", rf"g_lane\[{lane}\]\.u_lane\.u_seq\.") for lane in range(8)]
+# Groups that also hold spare flops: one in each lane's sequencer group, two in each of the two groups nearest
+# the middle of the central channel
+FLOP_UNITS = {f"seq{lane}" for lane in range(8)}
+FLOPS_PER_GROUP = 1
+CHANNEL_FLOP_GROUPS = 2
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        rows.append((int(x) / dbu, int(y) / dbu, (int(x) + int(count) * int(step)) / dbu))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    cells = collections.defaultdict(list)
+    for name, master, x, y in re.findall(r"- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
+        cells[name.replace("\\", "")].append((master, int(x) / dbu, int(y) / dbu))
+    return rows, cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF of the same floorplan")
+    parser.add_argument("--distance", type=float, default=23.5,
+                        help="design distance in um (Manhattan), below the limit to leave room for legalizing")
+    parser.add_argument("--step", type=float, default=1.0, help="sample pitch of the row area in um")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--source", required=True, help="how the layout was made, for the file's header")
+    args = parser.parse_args()
+
+    rows, cells = read_def(args.layout)
+
+    # Sample points over the row area
+    points = []
+    for x0, y, x1 in rows:
+        xs = numpy.arange(x0 + args.step / 2, x1, args.step)
+        points.append(numpy.column_stack([xs, numpy.full(len(xs), y + 0.135)]))
+    points = numpy.concatenate(points)
+    covered = numpy.zeros(len(points), dtype=bool)
+
+    def reach(x, y):
+        return numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y) <= args.distance
+
+    def nearest_point(x, y):
+        index = numpy.argmin(numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y))
+        return float(points[index, 0]), float(points[index, 1])
+
+    # Dense groups follow their units, so they are placed after global placement and count for no coverage
+    groups = [(unit, pattern, "dense", FLOPS_PER_GROUP if unit in FLOP_UNITS else 0)
+              for unit, pattern in DENSE_UNITS]
+
+    # Ordinary groups, greedily, from candidates on a coarse grid of sample points
+    candidates = points[::7]
+    added = 0
+    while not covered.all():
+        best, best_gain = None, 0
+        uncovered = points[~covered]
+        for x, y in candidates:
+            gain = int(numpy.count_nonzero(numpy.abs(uncovered[:, 0] - x) + numpy.abs(uncovered[:, 1] - y)
+                                           <= args.distance))
+            if gain > best_gain:
+                best, best_gain = (float(x), float(y)), gain
+        if best is None:
+            sys.exit("spare_map: some row area can't be reached")
+        groups.append((f"area{added}", best, f"plain{added % 4}", 0))
+        covered |= reach(*best)
+        added += 1
+
+    # Flops in the central channel: the two ordinary groups nearest its middle
+    middle_y = (min(row[1] for row in rows) + max(row[1] for row in rows)) / 2
+    middle_x = (min(row[0] for row in rows) + max(row[2] for row in rows)) / 2
+    plain = sorted((abs(place[1] - middle_y) + abs(place[0] - middle_x) / 4, index)
+                   for index, (_, place, kind, _) in enumerate(groups) if kind.startswith("plain"))
+    for _, index in plain[:CHANNEL_FLOP_GROUPS]:
+        unit, place, kind, _ = groups[index]
+        groups[index] = (unit, place, kind, 2 * FLOPS_PER_GROUP)
+
+    lines = ["# Spare groups of the spare layouts: name, place (x and y in um, or the pattern of a unit whose cells'",
+             "# centre a dense group takes after global placement), content (flow/settings.tcl) and spare flops.",
+             f"# Generated by scripts/spare_map.py from {args.source}, design distance {args.distance:g} um; do not edit.",
+             "set spare_groups {"]
+    for index, (unit, place, kind, flops) in enumerate(groups):
+        where = f"{{{place}}}" if isinstance(place, str) else f"{{{place[0]:.3f} {place[1]:.3f}}}"
+        lines.append(f"    {{g{index:02d}_{unit} {where} {kind} {flops}}}")
+    lines.append("}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    kinds = collections.Counter(kind for _, _, kind, _ in groups)
+    print(f"spare_map: {len(groups)} groups ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
+
+
+if __name__ == "__main__":
+    main()
