@@ -127,6 +127,12 @@ def main():
     parser.add_argument("--variant", default="base", help="key of a listed miss: floorplan-VARIANT-utilization")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--sram", default="fakeram_256x128")
+    parser.add_argument("--spares", action="store_true", help="the layout holds a spare field")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spare-distance", type=float, default=25.0,
+                        help="largest distance (Manhattan, um) from a logic cell to its nearest spare group")
+    parser.add_argument("--spare-budget", type=float, default=80.0, help="largest spare area in um2")
+    parser.add_argument("--coverage-def", help="layout whose logic cells the spare groups must reach (default --def)")
     args = parser.parse_args()
 
     faults = []
@@ -285,6 +291,10 @@ def main():
     for port, net in port_net.items():
         driver.setdefault(net, ("PIN", port))
     registers = {name for name, value in layout.components.items() if value[0].startswith("SDFH")}
+    plain_flops = [name for name, value in layout.components.items()
+                   if value[0].startswith("DFF") and not name.startswith(args.spare_prefix)]
+    if plain_flops:
+        faults.append(f"{len(plain_flops)} flops outside the spare field have no scan, e.g. {sorted(plain_flops)[0]}")
 
     def source(net):
         """The register or port behind a net, through buffers, inverters and clock gates."""
@@ -352,6 +362,63 @@ def main():
     missing = registers - seen
     if missing:
         faults.append(f"{len(missing)} registers are on no chain, e.g. {sorted(missing)[0]}")
+
+    # Spare field: count by type and region, area at the start, reach of the groups
+    spares = {name: value for name, value in start.components.items() if name.startswith(args.spare_prefix)}
+    if spares and not args.spares:
+        faults.append(f"{len(spares)} spare cells in a layout without a spare field")
+    elif args.spares and not spares:
+        faults.append("no spare cells in the spare layout")
+    elif spares:
+        spare_area = 0.0
+        for master, *_ in spares.values():
+            width, height = lef.size[re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master)]
+            spare_area += width * height
+        reached = Def(args.coverage_def) if args.coverage_def else layout
+        columns = {tier: sorted((box[0], box[2]) for box in boxes.values()
+                                if ((box[1] + box[3]) / 2 > centre_y) == (tier == "north")) for tier in ("north", "south")}
+
+        def region(x, y):
+            if channel[0] <= y <= channel[1]:
+                return "channel"
+            tier = "north" if y > centre_y else "south"
+            return f"{tier} column {sum(1 for x0, x1 in columns[tier] if x1 <= x)}"
+
+        group_cells = collections.defaultdict(list)
+        for name, (master, x, y, orient) in reached.components.items():
+            if name.startswith(args.spare_prefix) and x is not None:
+                width, height = lef.size[master]
+                group = re.match(re.escape(args.spare_prefix) + r"(g\d+_[^_]+)_", name)
+                group_cells[group.group(1) if group else name].append((x + width / 2, y + height / 2, master))
+        if len(spares) != sum(len(cells) for cells in group_cells.values()):
+            faults.append("the spare cells at the start and in the reached layout differ")
+        centres = {group: (sum(c[0] for c in cells) / len(cells), sum(c[1] for c in cells) / len(cells))
+                   for group, cells in group_cells.items()}
+        counts = collections.defaultdict(collections.Counter)
+        for group, cells in group_cells.items():
+            for _, _, master in cells:
+                counts[region(*centres[group])][re.sub(r"_ASAP7_75t_\w+$", "", master)] += 1
+        worst, worst_cell = 0.0, None
+        for name, (master, x, y, orient) in reached.components.items():
+            if (x is None or name.startswith(args.spare_prefix) or master == args.sram or master not in lef.size
+                    or master.startswith(("TAP", "FILL", "DECAP"))):
+                continue
+            width, height = lef.size[master]
+            cx, cy = x + width / 2, y + height / 2
+            distance = min(abs(cx - gx) + abs(cy - gy) for gx, gy in centres.values())
+            if distance > worst:
+                worst, worst_cell = distance, name
+        for place in sorted(counts):
+            mix = ", ".join(f"{count} {master}" for master, count in sorted(counts[place].items()))
+            print(f"check_floorplan: spares in {place}: {mix}")
+        print(f"check_floorplan: spare field {len(group_cells)} groups, {len(spares)} cells, {spare_area:.2f} um2 "
+              f"with flops at their scan twins' size (budget {args.spare_budget:g}), farthest logic cell "
+              f"{worst:.2f} um from a group ({worst_cell}; limit {args.spare_distance:g})")
+        if spare_area > args.spare_budget:
+            faults.append(f"spare area {spare_area:.2f} um2 is over the budget of {args.spare_budget:g} um2")
+        if worst > args.spare_distance:
+            faults.append(f"logic cell {worst_cell} is {worst:.2f} um from the nearest spare group, "
+                          f"over {args.spare_distance:g} um")
 
     print(f"check_floorplan: outline {die_ux - die_lx:.2f} x {die_uy - die_ly:.2f} um, "
           f"utilization at start {utilization:.2f}%, {len(srams)} SRAMs, {len(layout.pins)} pins, "

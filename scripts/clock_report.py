@@ -62,6 +62,11 @@ def main():
             result = "FAIL"
         lines.append(f"{clock:<8}  {args.corner:<6}  {len(sinks) - srams:>9}  {srams:>5}  {earliest[1][1]:>11.1f}  "
                      f"{latest[1][1]:>9.1f}  {skew:>7.1f}  {result}")
+    for clock in CLOCKS:
+        spares = [value for pin, (kind, value) in pins[clock].items() if pin.startswith("spare_")]
+        if spares:
+            lines.append(f"{clock}: {len(spares)} spare flops among the registers, arrivals "
+                         f"{min(spares):.1f} to {max(spares):.1f} ps")
     text = "\n".join(lines + [f"FAIL {message}" for message in failed]) + "\n"
     sys.stdout.write(text)
     if args.output:
