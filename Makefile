@@ -20,6 +20,27 @@ THREADS ?= 4
 CORE_PERIOD_NS ?= $(GRADE_PERIOD_NS_$(GRADE))
 GRADE_SETTINGS ?= flow/grade_$(GRADE).tcl
 GRADE_SRC ?= build/eco/src
+# Spare layouts (SPARES=1): the fast grade again, with the spare field of flow/spare_map.tcl
+ifeq ($(SPARES),1)
+ifneq ($(GRADE),fast)
+$(error SPARES=1 builds the fast grade only; give GRADE=fast)
+endif
+BUILD ?= build/spare/$(VARIANT)
+CHECKS ?= build/checks/spare-$(VARIANT)
+endif
+# ECO 2 revisions (ECO2=1): ECO 2's patched copy, and the layout made by the ECO 2 stage from the finished spare
+# layout of the same revision
+ifeq ($(ECO2),1)
+ifneq ($(GRADE)$(SPARES),fast)
+$(error ECO2=1 builds on the fast grade's spare layout; give GRADE=fast and no SPARES)
+endif
+GRADE_SRC := build/eco2/src
+BUILD ?= build/eco2/$(VARIANT)
+CHECKS ?= build/checks/eco2-$(VARIANT)
+# The floorplan check reads the spare layout's placement start and the ECO 2 layout's spares
+PLACED_DEF ?= build/spare/$(VARIANT)/place/lze.def
+FLOORPLAN_DEF ?= build/spare/$(VARIANT)/floorplan/lze.def
+endif
 BUILD ?= build/$(GRADE)/$(VARIANT)
 RTL ?= $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SOURCE_RTL))
 CHECKS ?= build/checks/$(GRADE)-$(VARIANT)
@@ -31,10 +52,13 @@ endif
 CORE_PERIOD_NS ?= 0.952
 export LZE_CORE_PERIOD_NS := $(CORE_PERIOD_NS)
 export LZE_GRADE_SETTINGS := $(GRADE_SETTINGS)
+export LZE_SPARES := $(SPARES)
+SPARE_FILES := $(if $(filter 1,$(SPARES)),SPARES=1 flow/spares.tcl flow/spare_dense.tcl flow/spare_map.tcl)
 
 # ECO 1 revisions (ECO=1): sources patched in a copy, and the layout made by the ECO stage from the routed
 # release 1.0 database of the same revision
 ECO_SRC := build/eco/src
+GRADE_SRC ?= $(ECO_SRC)
 ifeq ($(ECO),1)
 # The ECO stage runs at four threads by default, as CI and sign-off run it, so that its layout repeats
 THREADS ?= 4
@@ -56,7 +80,8 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 
 include tools/tools.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS) \
+	$(SPARE_FILES)
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 
 # Floorplan check
@@ -78,9 +103,12 @@ cts: $(BUILD)/cts/lze.odb
 route: $(BUILD)/route/lze.odb
 finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
-check: $(PLACED_DEF)
+# A spare layout's groups must reach every logic cell of the finished layout
+SPARE_CHECK = $(if $(filter 1,$(SPARES) $(ECO2)),--spares --coverage-def $(BUILD)/final/lze.def)
+check: $(if $(filter 1,$(ECO2)),,$(PLACED_DEF)) $(if $(filter 1,$(SPARES) $(ECO2)),$(BUILD)/final/lze.odb)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) --variant $(VARIANT) $(addprefix --lef ,$(KIT_LEFS))
+		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) --variant $(VARIANT) $(addprefix --lef ,$(KIT_LEFS)) \
+		$(SPARE_CHECK)
 
 # Each stage reruns only when the hash of its inputs changes
 $(BUILD)/%/inputs.sha: FORCE
@@ -147,12 +175,14 @@ $(BUILD)/route_eco/lze.odb: $(BUILD)/route_eco/inputs.sha
 	grep "^timing:\|^route_eco:" $(@D)/route_eco.log
 
 # Fill, final database, DEF, netlist, extracted timing, GDS and picture
+ifneq ($(ECO2),1)
 $(BUILD)/final/inputs.sha: $(ROUTED)
 $(BUILD)/final/inputs.sha: STAGE_INPUTS = $(ROUTED) $(LATER_STAGES) flow/finish.tcl flow/def2gds.py
 $(BUILD)/final/lze.odb: $(BUILD)/final/inputs.sha
 	STAGE_DIR=$(@D) ROUTE_DB=$(ROUTED) $(TIMED) $(LAYOUT) flow/finish.tcl > $(@D)/finish.log 2>&1 \
 		|| (tail -20 $(@D)/finish.log; exit 1)
 	grep "^timing:\|^finish:" $(@D)/finish.log
+endif
 $(BUILD)/final/lze.gds: $(BUILD)/final/lze.odb
 	cd $(@D) && $(STREAM) $(CURDIR)/flow/def2gds.py -rd def=lze.def -rd gds=lze.gds -rd tech=$(KIT)/KLayout/asap7.lyt \
 		-rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeram.*' \
@@ -209,6 +239,27 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 $(BUILD)/synth/inputs.sha: $(ECO_SRC)/applied
 endif
+ifeq ($(ECO2),1)
+$(BUILD)/synth/inputs.sha: build/eco2/src/applied
+endif
+
+# ECO 2: a copy of ECO 1's patched copy and the interface document with eco/eco2.patch applied, and the design
+# files of the ECO 2 revisions
+ECO2_SRC := build/eco2/src
+ECO2_PATCH := eco/eco2.patch
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/applied
+$(ECO2_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(ECO2_PATCH) scripts/eco_design.py doc/interface.rst
+$(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha $(ECO_SRC)/applied
+	cd $(ECO2_SRC) && rm -rf $(ECO_SOURCES) doc
+	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(ECO2_SRC)/
+	mkdir -p $(ECO2_SRC)/doc && cp doc/interface.rst $(ECO2_SRC)/doc/
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_SRC)/patch.log \
+		|| { cat $(ECO2_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(ECO2_SRC)/designs/lze_$$variant.json $(ECO2_SRC) \
+		build/eco2/designs/lze_eco2_$$variant.json || exit 1; done
+	touch $@
 
 ifeq ($(ECO),1)
 
@@ -243,24 +294,60 @@ eco-config:
 
 endif
 
+ifeq ($(ECO2),1)
+
+# The finished spare layout of the revision, built at four threads as recorded; a copy whose MD5 differs from
+# runs/spare.md5 is refused.
+$(BUILD)/start/lze.def: FORCE
+	$(MAKE) ECO2= GRADE=fast SPARES=1 VARIANT=$(VARIANT) THREADS=4 finish
+	mkdir -p $(@D)
+	cmp -s build/spare/$(VARIANT)/final/lze.def $@ || cp build/spare/$(VARIANT)/final/lze.def $@
+	python3 scripts/check_md5.py --record runs/spare.md5 --revision $(VARIANT) --file $@ \
+		--what "spare layout $(VARIANT)" || { rm -f $@; exit 1; }
+
+# The ECO 2 stage writes the finished layout itself, since its fill must stay as it was
+ECO2_FILE = eco/eco2_$(VARIANT).eco
+$(BUILD)/final/inputs.sha: $(BUILD)/start/lze.def
+$(BUILD)/final/inputs.sha: STAGE_INPUTS = $(BUILD)/start/lze.def $(ECO2_FILE) $(LATER_STAGES) flow/eco2.tcl \
+	flow/def2gds.py
+$(BUILD)/final/lze.odb: $(BUILD)/final/inputs.sha
+	STAGE_DIR=$(@D) START_DEF=$(BUILD)/start/lze.def ECO_FILE=$(ECO2_FILE) $(TIMED) $(LAYOUT) flow/eco2.tcl \
+		> $(@D)/eco2.log 2>&1 || (tail -20 $(@D)/eco2.log; exit 1)
+	grep "^timing:\|^eco2:" $(@D)/eco2.log
+	python3 scripts/eco2_figures.py --start $(BUILD)/start/lze.def --final $(BUILD)/final/lze.def | tee $(@D)/figures.rpt
+
+# The ECO file derived again from the spare layout must equal the committed one
+.PHONY: eco2-file
+eco2-file: $(BUILD)/start/lze.def
+	mkdir -p $(BUILD)/design
+	python3 scripts/eco2_design.py --def $(BUILD)/start/lze.def $(addprefix --lef ,$(KIT_LEFS)) \
+		$(addprefix --lib ,$(SLOW_LIBS)) --variant $(VARIANT) --output $(BUILD)/design/eco2_$(VARIANT).eco \
+		--report $(BUILD)/design/eco2_design.rpt
+	cmp $(BUILD)/design/eco2_$(VARIANT).eco $(ECO2_FILE) && echo "eco2-file: PASS ($(ECO2_FILE) derives again from the spare layout)" \
+		|| { echo "eco2-file: FAIL ($(ECO2_FILE) differs from the one derived from the spare layout)"; exit 1; }
+
+endif
+
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
-# Design file and sign-off configuration of the grade's revision
+# Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
+GRADE_CONFIG = $(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))
+GRADE_DESIGN = $(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)
 .PHONY: grade-config
-grade-config: $(ECO_SRC)/applied
-	python3 scripts/grade_files.py --design build/eco/designs/lze_eco_$(VARIANT).json \
-		--template signoff/lze_$(GRADE).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
-		--design-out build/$(GRADE)/designs/lze_$(GRADE)_$(VARIANT).json \
-		--config-out build/$(GRADE)/signoff/lze_$(GRADE)_$(VARIANT).toml
+grade-config: $(GRADE_SRC)/applied
+	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \
+		--template signoff/lze_$(GRADE_CONFIG).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
+		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2)),fast_)$(VARIANT).json \
+		--config-out build/$(GRADE_CONFIG)/signoff/lze_$(GRADE_CONFIG)_$(VARIANT).toml
 endif
 
 # CHUNKS_FALLBACK wraps at 16 bits: a bench of the status block alone, since the top-level runs see
 # too few chunks
 .PHONY: status-wrap
 # The recipe is not echoed, so that the verdict words appear only when the bench prints them.
-status-wrap: $(ECO_SRC)/applied
+status-wrap: $(GRADE_SRC)/applied
 	@mkdir -p $(CHECKS)/status-wrap
-	@printf '%s\n' $(ECO_SRC)/rtl/lze_status.sv $(ECO_SRC)/tb/lze_status_tb.sv > $(CHECKS)/status-wrap/files.f
+	@printf '%s\n' $(GRADE_SRC)/rtl/lze_status.sv $(GRADE_SRC)/tb/lze_status_tb.sv > $(CHECKS)/status-wrap/files.f
 	@$(call simulate,$(CHECKS)/status-wrap/files.f,lze_status_tb) > $(CHECKS)/status-wrap/sim.log 2>&1; status=$$?; \
 		grep '^STATUS-WRAP' $(CHECKS)/status-wrap/sim.log; \
 		[ $$status -eq 0 ] && grep -q '^STATUS-WRAP PASS' $(CHECKS)/status-wrap/sim.log || \
@@ -353,7 +440,7 @@ xcheck:
 
 # The checks of an ECO revision or a grade read the patched copy
 ifneq ($(filter 1,$(ECO))$(GRADE),)
-xcheck $(EQUIV_DIR)/in/reference.v: $(ECO_SRC)/applied
+xcheck $(EQUIV_DIR)/in/reference.v: $(GRADE_SRC)/applied
 endif
 
 # The README's picture of the routed fast grade base, made smaller
@@ -380,13 +467,28 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.2: both revisions side by side from a clean build. Each rebuilds release 1.0's and release 1.1's
-# layouts and compares them with their recorded MD5 sums, then builds the fast grade at four threads, compares
-# its finished DEF with the recording run's (runs/fast.md5), and runs the own checks and the sign-off command
-# on it. Each revision takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the recording run.
+# Release 1.3: both revisions side by side from a clean build. Each rebuilds releases 1.0, 1.1 and 1.2 and compares
+# them with their recorded MD5 sums, builds the spare layout at four threads and compares it with runs/spare.md5,
+# derives the ECO file again, runs the ECO 2 stage and compares its DEF with runs/eco2.md5, then runs the own
+# checks and the sign-off command on the spare and the ECO 2 layout. Each revision takes SIGNOFF_THREADS cores.
+# make signoff SIGNOFF_FLAGS=--record is the recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/eco2-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_spare.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_spare.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/eco2-*.md5 > /dev/null 2>&1; then cat build/release/eco2-base.md5 build/release/eco2-drop.md5 \
+		> build/release/eco2.md5; echo "make signoff: ECO 2 DEF MD5s recorded in build/release/eco2.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.2: the fast grade of both revisions, as released in run r13
+.PHONY: signoff-1.2
+signoff-1.2:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/fast-*.md5; status=0; \
 	$(MAKE) eco-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_revision.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \

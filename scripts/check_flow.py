@@ -33,10 +33,11 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--route-log", help="log of the stage that routed, if not the routing stage's")
+    parser.add_argument("--finish-log", help="log of the stage that finished the layout, if not the finishing stage's")
     args = parser.parse_args()
     stage = Path(args.build) / args.variant
     route_log = Path(args.route_log) if args.route_log else stage / "route" / "route.log"
-    finish_log = stage / "final" / "finish.log"
+    finish_log = Path(args.finish_log) if args.finish_log else stage / "final" / "finish.log"
 
     figures = {
         "router-violations": int(last_match(route_log, r"Number of violations = (\d+)")),

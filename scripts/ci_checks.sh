@@ -43,6 +43,41 @@ function_group() {
         check fast-function-$variant signoff run build/fast/signoff/lze_fast_$variant.toml \
             --only lock,design,bench -j 4 --out build/signoff/ci-function-fast-$variant
     done
+
+    # ECO 2 revisions: the patched copy's model tests, the status block's bench and the benches
+    check eco2-model python3 -m pytest -q build/eco2/src/tests/test_model.py
+    check eco2-status-wrap make GRADE=fast ECO2=1 status-wrap
+    check eco2-reset-x make GRADE=fast ECO2=1 xcheck
+    for variant in base drop; do
+        check eco2-config-$variant make GRADE=fast ECO2=1 VARIANT=$variant grade-config
+        check eco2-function-$variant signoff run build/eco2/signoff/lze_eco2_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-eco2-$variant
+    done
+}
+
+# The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
+# checks of both layouts
+spare_flow_group() {
+    spare="GRADE=fast SPARES=1 VARIANT=base"
+    eco2="GRADE=fast ECO2=1 VARIANT=base"
+    check spare-flow-base make $spare THREADS=4 finish
+    check spare-md5-base python3 scripts/check_md5.py --record runs/spare.md5 --revision base \
+        --file build/spare/base/final/lze.def --what "spare layout base"
+    check spare-flow-results-base python3 scripts/check_flow.py --variant base --build build/spare \
+        --route-log build/spare/base/route_eco/route_eco.log
+    check spare-clocks-base make $spare clocks
+    check spare-floorplan-base make $spare check
+    check eco2-file-base make $eco2 eco2-file
+    check eco2-flow-base make $eco2 THREADS=4 finish
+    check eco2-md5-base python3 scripts/check_md5.py --record runs/eco2.md5 --revision base \
+        --file build/eco2/base/final/lze.def --what "ECO 2 layout base"
+    check eco2-flow-results-base python3 scripts/check_flow.py --variant base --build build/eco2 \
+        --route-log build/eco2/base/final/eco2.log --finish-log build/eco2/base/final/eco2.log
+    check eco2-clocks-base make $eco2 clocks
+    check eco2-vt-base make $eco2 vt
+    check eco2-floorplan-base make $eco2 check
+    check eco2-scan-base make $eco2 scan-check
+    check eco2-equiv-base make $eco2 equiv
 }
 
 # The ECO stage of the base on its release 1.0 database, once that is built
@@ -76,6 +111,8 @@ fast_flow_group() {
 flow_group() {
     fast_flow_group > $results/fast_flow.out 2>&1 &
     fast_flow_pid=$!
+    spare_flow_group > $results/spare_flow.out 2>&1 &
+    spare_flow_pid=$!
     for variant in base drop; do
         check flow-$variant make VARIANT=$variant THREADS=4 finish
         # Release 1.0's DEF of the revision against its record
@@ -99,12 +136,13 @@ flow_group() {
         check scan-$variant make VARIANT=$variant scan-check
         check equiv-$variant make VARIANT=$variant equiv
     done
-    wait $eco_flow_pid $pins_pid $fast_flow_pid
-    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out
+    wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid
+    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out
 }
 
-# The patched copy of the ECO 1 revisions, which both groups read
+# The patched copies of the ECO 1 and ECO 2 revisions, which both groups read
 check eco-src make eco-src
+check eco2-src make eco2-src
 function_group > $results/function.out 2>&1 &
 function_pid=$!
 flow_group
