@@ -447,6 +447,10 @@ endif
 doc/layout.png: build/fast/base/final.png
 	convert $< -resize 640x -colors 64 $@
 
+# The README's picture of the finished spare base with its spare groups marked
+doc/spare_layout.png: build/spare/base/final.png build/spare/base/final/lze.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py --def build/spare/base/final/lze.def --image $< --output $@
+
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
 # make ECO=1 VARIANT=base CORE_PERIOD_NS=0.869 class-report
