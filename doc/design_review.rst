@@ -4,8 +4,8 @@ Ardara-LZE design review
 
 The plan was checked before design work by working concrete cases through it, and the faults that could be
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
-way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), and the plan of the fast grade
-against the released project (F1 to F4). Tests are named by their
+way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
+against the released project (F1 to F4), and the plan of release 1.3, the spare field and ECO 2 (S1 to S5). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -204,3 +204,50 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        configuration's ``[[mode]] vars``.
      - The sign-off sdc, constrained and exceptions checks of the grade, and its views' SDC read at 0.869 ns
        (runs r12 and r13); releases 1.0 and 1.1 rebuilt with the variable keep their MD5s
+   * - S1
+     - Spare area on the wrong base: the floorplan check divides cell area by the core outside the SRAMs
+       (about 19,500 um2), not the whole core. The fast base starts at 57.58% and the window ends at 58%, so
+       0.42 points is about 82 um2; a field of 200 um2 would start the base near 58.6% and fail the check.
+     - high
+     - The field takes at most 80 um2 as the check counts it, flops at their scan twins' size: mostly x1 and x2
+       two-input gates and inverters, extras in turn, 12 flops in a few groups (Plan, Spare cells and ECO 2).
+     - The floorplan check with its spare figures on both spare layouts and both ECO 2 layouts (recording run
+       r14, release run r15); the check seen to fail on a layout with 17 groups removed and with a budget of
+       60 um2 (run r14)
+   * - S2
+     - Spare flops stop the scan swap and the clock tree: the swap takes every DFFHQN flop and stops on one with
+       no clock source or a dont_touch flag, or stitches a clocked spare into a chain; a dont_touch flop stops
+       the clock tree builder, and rewiring a dont_touch cell fails.
+     - high
+     - Spare flops are not dont_touch, hang on core_clk with D tied low, and are skipped by name in the scan
+       swap and stitch; combinational spares are dont_touch until the ECO 2 stage frees those it takes.
+     - The scan check through 16 chains, the clock report with the 12 spare flops among core_clk's sinks, and
+       the ECO 2 stage's log (runs r14 and r15)
+   * - S3
+     - Released fault patches can't be planted under ECO 2: the fast grade's fault fallback_saturates.patch
+       edits eco1.patch at the status counters, which eco2.patch changes around, so eco2.patch is rejected in
+       the faulted copy and the fault crashes instead of failing.
+     - medium
+     - The ECO 2 configurations have faults of their own, written as patches of eco2.patch
+       (``tests/faults/eco2_fallback_saturates.patch``: CHUNKS_FALLBACK saturates;
+       ``tests/faults/eco2_bad_wraps.patch``: CHUNKS_BAD wraps), besides the reset fault.
+     - The faults check of lze-eco2-base and lze-eco2-drop (runs r14 and r15)
+   * - S4
+     - Saturation breaks the stored-chunk identity: after 65,536 bad chunks and one fallback, CHUNKS_STORED
+       reads 1, CHUNKS_BAD 0xFFFF and CHUNKS_FALLBACK 1, so firmware that uses the identity derives a
+       STORE_ALL chunk that never was.
+     - medium
+     - The interface document (in eco2.patch) says that the identity holds only while CHUNKS_BAD is below
+       0xFFFF, that two counters saturate, and that ECO reads 2.
+     - The status unit's bench in ECO 2's copy: CHUNKS_BAD driven to 0xFFFF and past it, with the documented
+       relation checked (STATUS-WRAP verdicts), and the model test of the same case (``tests/test_model.py``
+       in ECO 2's copy)
+   * - S5
+     - ECO 1's patch stage can't make a metal-only change: it copies whole cones in synthesis' cell types (367
+       cells for 16 registers) and stops on a spare layout, whose spare flops' D pins are endpoints missing
+       from the resynthesized netlist.
+     - medium
+     - A gate-level change in the spare types, generated from the finished spare layout and committed as
+       ``eco/eco2_VARIANT.eco``, applied by ``flow/eco2.tcl``, which refuses any cell change; sign-off's
+       equivalence against the patched RTL is its proof.
+     - SIGNOFF of lze-eco2-base and lze-eco2-drop with base_layers kept (runs r14 and r15)

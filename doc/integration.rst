@@ -382,3 +382,61 @@ Power and IR drop: the workload run at TT takes 209.3 mW (base) and 210.1 mW (dr
 and 202.0 mW in release 1.1 at 1.05 GHz; 172.5 mW of it is the SRAMs' share, the same estimate from their
 typical-only view. The sign-off command's static drop at the grade's own power is 0.42% on VDD and 0.39% on VSS
 (base) and 0.40% and 0.36% (drop), with the supplies ideal at the 24 pin shapes of each rail on M9.
+
+Spare layouts and ECO 2 (release 1.3)
+=====================================
+
+Release 1.3 is the fast grade of both revisions built again with a field of spare cells in its base layers
+(lze-spare-base, lze-spare-drop), and ECO 2 made on each of those layouts in metal only (lze-eco2-base,
+lze-eco2-drop). The controller takes the ECO 2 layouts. Both keep the fast grade's outline, pins, pin order,
+supply straps and clock entry: the sign-off command's frozen check holds the spare layouts' ports, pins, pin
+order and outline to release 1.1's finished base, and the ECO 2 layouts' cells, fill, base layers and M8, V8
+and M9 shapes to their spare layout.
+
+Registers for firmware (ECO 2)
+------------------------------
+
+- ECO (0x06) reads 2.
+- CHUNKS_BAD (0x0B) and PROTOCOL_ERRORS (0x0C) saturate at 0xFFFF instead of wrapping. PROTOCOL_ERRORS counts up
+  to three events in a cycle, and a sum past 0xFFFF leaves 0xFFFF. Both still clear on a core reset, and only
+  then; firmware that wants to count on clears them by a core reset.
+- CHUNKS_IN, CHUNKS_OUT, CHUNKS_STORED and CHUNKS_FALLBACK still wrap at 65,536.
+- The stored-chunk identity (CHUNKS_STORED = CHUNKS_BAD + STORE_ALL chunks that were not bad + CHUNKS_FALLBACK,
+  modulo 65,536) holds only while CHUNKS_BAD reads below 0xFFFF. Once it reads 0xFFFF, bad chunks go on
+  counting in CHUNKS_STORED but not in CHUNKS_BAD, so firmware must not derive STORE_ALL chunks from the
+  identity.
+- No address, snapshot field, port or pin changes; the snapshot carries the saturated values as read.
+
+The interface document of the ECO 2 revisions is ``doc/interface.rst`` with ``eco/eco2.patch`` applied
+(``make eco2-src`` writes it to ``build/eco2/src/doc/interface.rst``).
+
+The spare map
+-------------
+
+``flow/spare_map.tcl`` lists the 75 groups: 13 dense groups named after their unit (status counters, ring node,
+snapshot, packer, output skid buffer, and each lane's sequencer), placed at the centre of that unit's cells,
+and 62 plain groups at fixed places (``gNN_areaK`` with its x and y in um), which reach every row of the core
+within 22.5 um. Each group's cells are named ``spare_GROUP_TYPE_INDEX`` and its tie nets
+``spare_GROUP_high`` and ``spare_GROUP_low``. A plain group holds NAND2x1, NOR2x1, AND2x2, OR2x2 and two
+INVx1, and one extra pair in turn (AOI22x1 and OAI22x1, XOR2x1 and XNOR2x1, or BUFx2 and BUFx4); a dense group
+holds two plain sets and all three pairs. 12 spare flops (DFFHQNx1) stand in the sequencer groups and in two
+groups of the central channel; they are on core_clk leaves with D on the group's low tie, and are not on a scan
+chain. All spares are RVT. The floorplan check lists the spares by type and region for each layout
+(``make GRADE=fast SPARES=1 check``).
+
+A later change in metal takes spares as ECO 2 did:
+
+1. Write the change as gates in the spare types, from register outputs and the nets of the finished spare
+   layout, and map each gate to a free spare near the place that it serves. ``scripts/eco2_design.py`` is the
+   worked example: it finds the registers by their RTL names, copies of the core reset by evaluating the reset
+   tree's cones, and maps with a local search on estimated arrival.
+2. Write the ECO file: ``take SPARE MASTER`` frees a spare (its inputs leave the tie net, its dont_touch is
+   cleared), ``pin INSTANCE PIN net NET`` connects a pin to an existing net, a tie net or a new net named
+   ``eco2_*`` (a later change would take its own prefix). Unused inputs of a taken spare go back to its
+   group's tie nets.
+3. Apply it with a stage like ``flow/eco2.tcl`` to the finished spare layout, checked by its MD5 first. The
+   stage refuses any added, removed, moved or resized cell, and ``scripts/eco2_figures.py`` fails on any change
+   to components, supply wiring or pins.
+4. A spare taken by ECO 2 is no longer free: the ECO file of each revision lists them. Of the status counters'
+   neighbourhood little is left after ECO 2 (the four or five nearest groups are mostly taken), so a further
+   change there would take spares farther away and needs its paths checked as ECO 2's were.
