@@ -510,12 +510,24 @@ diff -ruN a/tb/lze_tb.sv b/tb/lze_tb.sv
    function automatic bit beat_ends_chunk(input int index);
      if (raw_mem[index][136])
        return 1'b1;
-@@ -930,7 +935,7 @@
+@@ -923,14 +928,19 @@
+   task automatic check_registers();
+     logic [7:0] address [13];
+     logic [15:0] expected [13];
++    logic [15:0] bad_value, protocol_value;
+     string name [13];
+     address = '{REG_ID, REG_REVISION, REG_ECO, REG_LANES, REG_CONTROL, REG_CHUNKS_OUT, REG_STATUS, REG_CHUNKS_IN,
+                 REG_CHUNKS_STORED, REG_CHUNKS_BAD, REG_CHUNKS_FALLBACK, REG_PROTOCOL_ERRORS, REG_ERRORS};
+     name = '{"ID", "REVISION", "ECO", "LANES", "CONTROL", "CHUNKS_OUT", "STATUS", "CHUNKS_IN", "CHUNKS_STORED",
               "CHUNKS_BAD", "CHUNKS_FALLBACK", "PROTOCOL_ERRORS", "ERRORS"};
++    // a function's result is taken into a variable first: Verilator 5.046 reads a function call inside an
++    // assignment pattern as 0
++    bad_value = saturated(expect_bad);
++    protocol_value = saturated(expect_protocol);
      expected = '{ID_VALUE, REVISION, ECO_VALUE, 16'(LANES), control_shadow, 16'(expect_chunks_out),
                   {13'd0, expect_stream_open, 1'b0, 1'b1}, 16'(expect_chunks_in), 16'(expect_stored),
 -                 16'(expect_bad), 16'(expect_fallback), 16'(expect_protocol), expect_errors};
-+                 saturated(expect_bad), 16'(expect_fallback), saturated(expect_protocol), expect_errors};
++                 bad_value, 16'(expect_fallback), protocol_value, expect_errors};
      repeat (16) @(posedge ring_clk);
      for (int i = 0; i < 13; i++)
        ring_expect(address[i], expected[i], name[i]);
