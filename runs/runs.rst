@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
-in functional mode, in ps; the fast grade's rows (r12, r13) at core_clk 0.869 ns, the others at 0.952 ns.
+in functional mode, in ps; the fast grade's rows (r12 to r15) at core_clk 0.869 ns, the others at 0.952 ns.
 Each run has a record beside this table.
 
 .. list-table::
@@ -228,3 +228,43 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,750 cells, 55,267 die
+   * - r14
+     - 0f18980
+     - spare base
+     - recording sign-off, PASS (first start on 4974574 stopped: out of memory, bench fault)
+     - +33.0 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,593 cells, 55,267 die
+   * - r14
+     - 0f18980
+     - spare drop
+     - recording sign-off, PASS (first start on 4974574 stopped: out of memory, bench fault)
+     - +30.2 (sign-off)
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 12,930 cells, 55,267 die
+   * - r14
+     - 0f18980
+     - ECO 2 base
+     - recording sign-off, PASS (first start on 4974574 stopped: out of memory, bench fault)
+     - +27.2 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,593 cells, 55,267 die
+   * - r14
+     - 0f18980
+     - ECO 2 drop
+     - recording sign-off, PASS (first start on 4974574 stopped: out of memory, bench fault)
+     - +21.3 (sign-off)
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 12,930 cells, 55,267 die

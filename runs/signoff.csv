@@ -55,6 +55,34 @@ lze-eco-drop,setup_slack_ns,0.042979
 lze-eco-drop,synth_cells,70499
 lze-eco-drop,timed_endpoints,69093
 lze-eco-drop,wire_length_um,773530
+lze-eco2-base,bench_lane_chunk_cycles,74296
+lze-eco2-base,cell_area_um2,12593.4
+lze-eco2-base,core_area_um2,53214.7
+lze-eco2-base,die_area_um2,55267.3
+lze-eco2-base,excepted_endpoints,436
+lze-eco2-base,exceptions,10
+lze-eco2-base,hold_slack_ns,0.009346
+lze-eco2-base,max_delays_ns,0.869
+lze-eco2-base,period_ns,0.869
+lze-eco2-base,power_mw,210.688
+lze-eco2-base,setup_slack_ns,0.027161
+lze-eco2-base,synth_cells,69741
+lze-eco2-base,timed_endpoints,67938
+lze-eco2-base,wire_length_um,727083
+lze-eco2-drop,bench_lane_chunk_cycles,74296
+lze-eco2-drop,cell_area_um2,12930.5
+lze-eco2-drop,core_area_um2,53214.7
+lze-eco2-drop,die_area_um2,55267.3
+lze-eco2-drop,excepted_endpoints,436
+lze-eco2-drop,exceptions,10
+lze-eco2-drop,hold_slack_ns,0.014526
+lze-eco2-drop,max_delays_ns,0.869
+lze-eco2-drop,period_ns,0.869
+lze-eco2-drop,power_mw,210.414
+lze-eco2-drop,setup_slack_ns,0.021332
+lze-eco2-drop,synth_cells,71460
+lze-eco2-drop,timed_endpoints,69090
+lze-eco2-drop,wire_length_um,736044
 lze-fast-base,bench_lane_chunk_cycles,74296
 lze-fast-base,cell_area_um2,12553.1
 lze-fast-base,core_area_um2,53214.7
@@ -83,3 +111,31 @@ lze-fast-drop,setup_slack_ns,0.040054
 lze-fast-drop,synth_cells,71438
 lze-fast-drop,timed_endpoints,69090
 lze-fast-drop,wire_length_um,722625
+lze-spare-base,bench_lane_chunk_cycles,74296
+lze-spare-base,cell_area_um2,12593.4
+lze-spare-base,core_area_um2,53214.7
+lze-spare-base,die_area_um2,55267.3
+lze-spare-base,excepted_endpoints,436
+lze-spare-base,exceptions,10
+lze-spare-base,hold_slack_ns,0.009305
+lze-spare-base,max_delays_ns,0.869
+lze-spare-base,period_ns,0.869
+lze-spare-base,power_mw,210.683
+lze-spare-base,setup_slack_ns,0.033043
+lze-spare-base,synth_cells,69989
+lze-spare-base,timed_endpoints,67938
+lze-spare-base,wire_length_um,721880
+lze-spare-drop,bench_lane_chunk_cycles,74296
+lze-spare-drop,cell_area_um2,12930.5
+lze-spare-drop,core_area_um2,53214.7
+lze-spare-drop,die_area_um2,55267.3
+lze-spare-drop,excepted_endpoints,436
+lze-spare-drop,exceptions,10
+lze-spare-drop,hold_slack_ns,0.014526
+lze-spare-drop,max_delays_ns,0.869
+lze-spare-drop,period_ns,0.869
+lze-spare-drop,power_mw,210.409
+lze-spare-drop,setup_slack_ns,0.030207
+lze-spare-drop,synth_cells,71438
+lze-spare-drop,timed_endpoints,69090
+lze-spare-drop,wire_length_um,728988
