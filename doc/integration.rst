@@ -440,3 +440,21 @@ A later change in metal takes spares as ECO 2 did:
 4. A spare taken by ECO 2 is no longer free: the ECO file of each revision lists them. Of the status counters'
    neighbourhood little is left after ECO 2 (the four or five nearest groups are mostly taken), so a further
    change there would take spares farther away and needs its paths checked as ECO 2's were.
+
+Figures of the ECO 2 layouts
+----------------------------
+
+From recording run r14 (release run r15 rebuilt the same DEFs, by MD5). Views: ``make GRADE=fast ECO2=1
+VARIANT=base views`` (or ``drop``) writes the hand-off views to ``build/eco2/VARIANT/views/``, as for release
+1.2.
+
+- Clock arrivals at SS (``make GRADE=fast ECO2=1 clocks``): core_clk 289.3 to 337.0 ps, skew 47.6 ps (base),
+  301.9 to 340.7 ps, skew 38.9 ps (drop); the 12 spare flops arrive between 292.5 and 327.0 ps (base) and 302.9
+  and 319.5 ps (drop). ring_clk 79.0 to 80.4 ps (base), 90.0 to 91.4 ps (drop). The insertion is 8.3 ps (base)
+  earlier and 2.8 ps (drop) earlier than release 1.2's, so a controller that swaps releases rebalances the core_clk
+  pin by that much.
+- Timing at sign-off: setup at SS +27.2 ps (base) and +21.3 ps (drop) in the functional mode, both through the
+  saturation logic of the status counters; +552 and +610 ps in shift; hold at FF +9.3 and +14.5 ps.
+- Port budgets are release 1.2's.
+- Power and IR drop: 210.7 mW (base) and 210.4 mW (drop) at TT in the workload run; static drop 0.38% on VDD and
+  0.34% on VSS (base), 0.38% and 0.38% (drop), with the supplies ideal at the pin shapes on M9.

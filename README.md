@@ -7,10 +7,85 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Routed fast grade base layout](doc/layout.png)
+![Finished spare base layout with its spare groups marked](doc/spare_layout.png)
 
-The picture is the routed fast grade base of release run r13 (SRAMs in green, two tiers of four lanes around the
-central channel).
+The picture is the finished spare base of release 1.3 (recording run r14, the same DEF as release run r15):
+SRAMs in green, two tiers of four lanes around the central channel, and the 75 spare groups marked, dense groups
+in magenta, plain groups in yellow, the ten groups with spare flops ringed in white. `make doc/spare_layout.png`
+draws it. The routed fast grade base of release 1.2 (run r13) is [doc/layout.png](doc/layout.png).
+
+## Release 1.3: spare cells in the base layers, and ECO 2 in metal only
+
+Release 1.3 readies the fast grade for late changes made in metal alone, and makes the first one. The fast grade
+of both revisions is built again with a field of spare cells in its base layers (`make GRADE=fast SPARES=1
+VARIANT=base|drop finish`, in `build/spare/VARIANT/`, sign-off configurations lze-spare-base and
+lze-spare-drop), and ECO 2 is then made on each finished spare layout by rewiring spares in metal only (`make
+GRADE=fast ECO2=1 VARIANT=base|drop finish`, in `build/eco2/VARIANT/`, lze-eco2-base and lze-eco2-drop). The
+controller takes the ECO 2 layouts. ECO 2 is a request of the controller's firmware: CHUNKS_BAD and
+PROTOCOL_ERRORS saturate at 0xFFFF instead of wrapping, and ECO reads 2 (see the [integration
+notes](doc/integration.rst) for what firmware sees). The spare field is a setting, off by default, so releases
+1.0, 1.1 and 1.2 still build their recorded DEFs; the [plan](doc/plan.rst)'s section "Spare cells and ECO 2"
+fixes the field's rule, mix and placement and ECO 2's gate design, and the [design review](doc/design_review.rst)
+cases S1 to S5 name their tests.
+
+- The spare field: 75 groups, 862 cells, 72.93 um2 as the floorplan check counts it (budget 80 um2), 12 spare
+  flops on core_clk; every logic cell outside the SRAMs within 23.37 um of a group (limit 25 um). Each group has
+  its own tie cells; combinational spares are dont_touch with inputs tied, spare flops are not, and the scan
+  swap and stitch skip them, so the 16 chains keep release 1.2's make-up.
+- ECO 2: `eco/eco2.patch` on top of ECO 1's patched copy (RTL, model, benches, cases and the interface
+  document); the gate-level change is `eco/eco2_VARIANT.eco`, generated from the finished spare layout by
+  `scripts/eco2_design.py` and applied by `flow/eco2.tcl`, which frees and rewires 104 spares in each revision,
+  routes only the changed nets and refuses any changed cell. The sign-off command's frozen check found 0 changes
+  in the base layers, ports, pins, pin order, outline and M8, V8 and M9 of each ECO 2 layout against its spare
+  layout, and equivalence with the patched RTL passed.
+
+Release 1.3 is the commit that carries this README. RELEASE_RUN_TEXT
+
+| Target | Limit | Spare base | ECO 2 base | Spare drop | ECO 2 drop |
+| --- | --- | --- | --- | --- | --- |
+| core_clk, func, setup at SS | no negative slack at 0.869 ns | +33.0 ps | +27.2 ps | +30.2 ps | +21.3 ps |
+| Hold at FF, every mode | no negative slack | +9.3 ps | +9.3 ps | +14.5 ps | +14.5 ps |
+| Scan shift setup at SS | no negative slack | +552 ps | +552 ps | +611 ps | +610 ps |
+| core_clk insertion at SS, spare flops among the sinks | at most 380 ps | 336.9 ps | 337.0 ps | 340.7 ps | 340.7 ps |
+| core_clk skew at SS, SRAM clock pins included | at most 60 ps | 47.7 ps | 47.6 ps | 38.8 ps | 38.9 ps |
+| SLVT share of cells | at most 25% | 7.75% | 7.75% | 8.08% | 8.08% |
+| Utilization at placement start, spares included | 57% base (one point), about 62% drop | 57.95% | 57.95% | 59.06% (listed miss) | 59.06% (listed miss) |
+| Spare area, coverage | at most 80 um2, 25 um | 72.93 um2, 23.37 um | same | 72.93 um2, 23.37 um | same |
+| Static IR drop per rail at the grade's power | at most 3% | 0.38%, 0.34% | 0.38%, 0.34% | 0.38%, 0.38% | 0.38%, 0.38% |
+| Power at TT, workload run | | 210.7 mW | 210.7 mW | 210.4 mW | 210.4 mW |
+| Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
+| Outline, pins, base layers | release 1.1's; the spare layout's | frozen: 0 changes | 0 changes, M8 and M9 too | 0 changes | 0 changes, M8 and M9 too |
+
+ECO 2 figures (the stage's own report and extracted timing in r15, equal to r14's): ECO2_FIGURES
+
+Worst paths at sign-off (r14): setup from out_tready into the output skid buffer in both spare layouts (as in
+release 1.2), and through the new logic in the ECO 2 layouts (u_ingress.bad_dest to protocol_errors[15] in the
+base, u_core_reset.rst_pipe[1] to chunks_bad[1] in the drop); hold at FF from the west bus into
+g_lane[3]'s raw RAM write data in the base layouts (+9.3 ps) and on a scan link in g_lane[7]'s probability
+unit in the drop layouts (+14.5 ps). The drop's raw_tvalid path to the raw skid buffer's valid flop, its worst
+hold path in release 1.2 at +10.0 ps, is no longer the worst in the spare drop, so it has at least +14.5 ps at
+sign-off; no branch delay was added for it, the spare layout's own placement and hold repair gave it.
+
+Thin margins, and what stays open:
+
+- Hold in the base layouts is +9.3 ps at FF (release 1.2: +13.7 ps), on a path from the west bus's far stage
+  into an SRAM's write data; setup in the ECO 2 drop is +21.3 ps through the new saturation logic. The record
+  check holds later builds within 2% of r14's figures, and the DEF MD5s in `runs/spare.md5` and
+  `runs/eco2.md5` to the same layouts.
+- The status counters' neighbourhood has few spares left after ECO 2 (the nearest four or five groups are
+  mostly taken), and ECO 2's spares lie up to 77 um (base) and 98 um (drop) from the place their gate was
+  sought; a later change there needs its paths checked as ECO 2's were (integration notes, The spare map).
+- The drop's utilization miss stands as listed in [signoff/pending](signoff/pending) (59.06% in the spare and
+  ECO 2 drops, run r14).
+- As in release 1.2: the DRC deck runs on a fifth of the die's 10 um windows, the kit has no device-level LVS
+  deck, the SRAMs are black boxes with a typical-only view, and the bench applies core_clk at 0.87 ns.
+- ECO 2's saturation cases (0xFFFE + 1, 0xFFFD + 3, 0xFFFF + 1, three protocol events in a cycle, clear on a
+  core reset, the other counters' wrap, the stored-chunk relation) run on the status unit's own bench
+  (`make GRADE=fast ECO2=1 status-wrap`) and in the model tests, not at block level: reaching 0xFFFF there
+  takes about two million core cycles, far past the bench's run budget (design review case E4). The top-level
+  bench of both ECO 2 revisions checks ECO = 2 and the counters against saturating expectations.
+
+CI_TEXT
 
 ## Release 1.2: the fast grade
 
@@ -23,7 +98,7 @@ stage, the views and the sign-off configurations through `constraints/lze_period
 [plan](doc/plan.rst)'s Fast grade section gives the budgets and the means, and the
 [design review](doc/design_review.rst) cases F1 to F4.
 
-Release 1.2 is the commit that carries this README. The commits since 77cb205 change only documents, run records
+Release 1.2 is commit c37eb6a. The commits from 77cb205 to c37eb6a change only documents, run records
 and the make rule that draws the README's picture, so the release builds what 77cb205 builds. In r13, `make
 signoff` ran once, as one command, on a fresh clone of 77cb205 with `build/` empty, in 78 minutes: for each
 revision side by side it rebuilt releases 1.0 and 1.1 and compared their four DEFs with `eco/start.md5` and
@@ -203,13 +278,16 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks. Prints one line a check and `N passed, N failed`. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks. Prints one line a check and `N passed, N failed`. |
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.2: both revisions side by side from a clean build, each rebuilding release 1.0's and 1.1's layouts and comparing their DEFs with `eco/start.md5` and `eco/finished.md5`, then the fast grade's flow at four threads, its DEF against `runs/fast.md5`, views, own checks and `signoff run --release` (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/` (78 minutes in run r13). |
+| `make signoff` | Release 1.3: both revisions side by side from a clean build, each rebuilding releases 1.0, 1.1 and 1.2 and comparing their DEFs with `eco/start.md5`, `eco/finished.md5` and `runs/fast.md5`, beside the spare layout's flow at four threads and its DEF against `runs/spare.md5`; then the ECO file derived again, the ECO 2 stage and its DEF against `runs/eco2.md5`, views and own checks of both layouts, and `signoff run --release` on the spare and then the ECO 2 layout (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff-1.2` | Release 1.2's run of the fast grade (78 minutes in run r13). |
 | `make signoff-1.1` | Release 1.1's sign-off of both ECO revisions (63 minutes in run r11). |
 | `make GRADE=fast VARIANT=base finish` | The fast grade of a revision in `build/fast/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `grade-config` and `class-report` take `GRADE=fast` too. |
+| `make GRADE=fast SPARES=1 VARIANT=base finish` | The spare layout of a revision in `build/spare/VARIANT/`; the same checks take `GRADE=fast SPARES=1`. |
+| `make GRADE=fast ECO2=1 VARIANT=base finish` | ECO 2 on the finished spare layout (built at four threads and checked by MD5 first) in `build/eco2/VARIANT/`; `eco2-file` derives the ECO file again and compares it with the committed one; the checks take `GRADE=fast ECO2=1`. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
 
 ## Layout of the repository
@@ -222,10 +300,10 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `model/` | The Python reference model, match finder and vector generator |
 | `tests/` | Model tests, generated vectors in `tests/cases/`, and planted faults |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Layout stages in OpenROAD Tcl, the ECO stage with its netlist patch script, and the floorplan and pin scripts |
+| `flow/` | Layout stages in OpenROAD Tcl, the ECO 1 stage with its netlist patch script, the spare field and its map, the ECO 2 stage, and the floorplan and pin scripts |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and CI |
 | `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions and the fast grade, the locked limits and the pending list |
 | `designs/` | Design files of the two revisions |
-| `eco/` | The ECO 1 patch of the sources and the recorded MD5s of release 1.0's and release 1.1's finished DEFs |
-| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the fast grade's DEF MD5s |
+| `eco/` | The ECO 1 and ECO 2 patches of the sources, ECO 2's ECO files of both revisions, and the recorded MD5s of release 1.0's and release 1.1's finished DEFs |
+| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the DEF MD5s of the fast grade, the spare layouts and the ECO 2 layouts |
