@@ -268,3 +268,43 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,930 cells, 55,267 die
+   * - r15
+     - 1fb8a23
+     - spare base
+     - release sign-off, PASS
+     - +33.0 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,593 cells, 55,267 die
+   * - r15
+     - 1fb8a23
+     - spare drop
+     - release sign-off, PASS
+     - +30.2 (sign-off)
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 12,930 cells, 55,267 die
+   * - r15
+     - 1fb8a23
+     - ECO 2 base
+     - release sign-off, PASS
+     - +27.2 (sign-off)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 12,593 cells, 55,267 die
+   * - r15
+     - 1fb8a23
+     - ECO 2 drop
+     - release sign-off, PASS
+     - +21.3 (sign-off)
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 12,930 cells, 55,267 die
