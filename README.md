@@ -39,7 +39,29 @@ cases S1 to S5 name their tests.
   in the base layers, ports, pins, pin order, outline and M8, V8 and M9 of each ECO 2 layout against its spare
   layout, and equivalence with the patched RTL passed.
 
-Release 1.3 is the commit that carries this README. RELEASE_RUN_TEXT
+Release 1.3 is the commit that carries this README; the commits since 1fb8a23 change only documents, run
+records and `tools/log_excerpts.rst`, so the release builds what 1fb8a23 builds. In r15, `make signoff` ran once,
+as one command, on a fresh clone of 1fb8a23 with `build/` empty, in 62 minutes: for each revision side by side it
+rebuilt releases 1.0, 1.1 and 1.2 and compared their six DEFs with their records (all equal), built the spare
+layout at four threads and compared its DEF with the recording run r14's (`runs/spare.md5`, equal), derived the
+ECO file again (equal to the committed one), ran the ECO 2 stage and compared its DEF with `runs/eco2.md5`
+(equal), ran the own checks on both layouts and signed off with `--release`:
+
+    SIGNOFF PASS lze-spare-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-eco2-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-spare-drop: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-eco2-drop: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed on all four layouts: flow results, clock insertion and skew with the 12 spare flops among
+the sinks, SLVT share, floorplan with the spare figures, scan shift through all 16 chains, equivalence with the
+RTL of its copy, the four-state reset check and the status block's wrap. The faults check caught ECO 2's own
+faults (CHUNKS_FALLBACK saturating, CHUNKS_BAD wrapping) and the reset fault on both ECO 2 layouts.
+[runs/r15-release-1.3.rst](runs/r15-release-1.3.rst) keeps the result lines and excerpts of the sign-off reports,
+[runs/r14-release-1.3-recording.rst](runs/r14-release-1.3-recording.rst) the recording run, the ECO 2 mapping
+tries and the new checks' runs on bad inputs.
+
+Figures of r15 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold and
+floorplan figures from the project's scripts on the same layouts; all equal to r14's):
 
 | Target | Limit | Spare base | ECO 2 base | Spare drop | ECO 2 drop |
 | --- | --- | --- | --- | --- | --- |
@@ -56,9 +78,19 @@ Release 1.3 is the commit that carries this README. RELEASE_RUN_TEXT
 | Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
 | Outline, pins, base layers | release 1.1's; the spare layout's | frozen: 0 changes | 0 changes, M8 and M9 too | 0 changes | 0 changes, M8 and M9 too |
 
-ECO 2 figures (the stage's own report and extracted timing in r15, equal to r14's): ECO2_FIGURES
+ECO 2 figures (the stage's own report and extracted timing, r15):
 
-Worst paths at sign-off (r14): setup from out_tready into the output skid buffer in both spare layouts (as in
+| | Base | Drop |
+| --- | --- | --- |
+| Spares taken | 104: 27 OR2, 19 INV, 17 NOR2, 12 NAND2, 8 AND2, 7 AOI22, 7 OAI22, 6 BUF, 1 XOR2 | 104: 28 OR2, 17 INV, 15 NOR2, 13 NAND2, 7 AND2, 8 AOI22, 7 OAI22, 8 BUF, 1 XOR2 |
+| Farthest spare from its gate's greedy place | 77.3 um (30 beyond 25 um) | 98.0 um (49 beyond 25 um) |
+| Nets routed again (new) | 226 (104) | 231 (104) |
+| Wire added | +5,203 um (M6 +1,887, M7 +1,325, M5 +968) | +7,056 um (M6 +3,449, M7 +1,948, M5 +832) |
+| Layers whose shapes changed | M1 to M7, VIA12 to VIA67; not M8, V8, M9 | same |
+| Worst setup, hold through the new nets (stage) | +21.1 ps SS, +72.4 ps FF | +18.5 ps SS, +77.6 ps FF |
+| Router violations, cells changed | 0, 0 | 0, 0 |
+
+Worst paths at sign-off (r15): setup from out_tready into the output skid buffer in both spare layouts (as in
 release 1.2), and through the new logic in the ECO 2 layouts (u_ingress.bad_dest to protocol_errors[15] in the
 base, u_core_reset.rst_pipe[1] to chunks_bad[1] in the drop); hold at FF from the west bus into
 g_lane[3]'s raw RAM write data in the base layouts (+9.3 ps) and on a scan link in g_lane[7]'s probability
@@ -85,7 +117,12 @@ Thin margins, and what stays open:
   takes about two million core cycles, far past the bench's run budget (design review case E4). The top-level
   bench of both ECO 2 revisions checks ECO = 2 and the counters against saturating expectations.
 
-CI_TEXT
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of 2fa72d2 with an empty HOME: 74 passed, 0
+failed, in 774 s, with the machine otherwise idle. It adds to release 1.2's checks ECO 2's copy, model tests,
+status bench, reset check, and lock, design and bench of both ECO 2 revisions, and the spare base's whole flow at
+four threads with its MD5, flow results, clocks and floorplan, the ECO file derived again, the ECO 2 stage with
+its MD5 against `runs/eco2.md5`, and the ECO 2 base's flow results, clocks, SLVT, floorplan, scan and
+equivalence. The spare drop's flow and the ECO 2 drop run in the release run only, as the fast drop does.
 
 ## Release 1.2: the fast grade
 
