@@ -1051,3 +1051,192 @@ another master. It writes the database, DEF, netlist, GDS, parasitics, timing re
 hold paths through the changed nets. ``scripts/eco2_figures.py`` compares the DEF with the start: the nets
 rerouted, the wire added by layer, and the metal and via layers whose shapes changed, and it fails if a
 component, a special net or a pin differs. A timing fix may only rewire or take more spares.
+
+Power recovery
+==============
+
+Release 1.4 builds the fast grade's base layers again at lower power, in both revisions (the low-power layouts,
+``lze-lp-base`` and ``lze-lp-drop``), for a part whose budget gives each engine at most 170 mW on the sign-off
+power check's workload run at TT and 869 ps. The layouts keep release 1.1's outline and pin map and release
+1.3's spare field, and ECO 2's function is built into the logic: the sources are ECO 2's patched copy with the
+power change (``power/rtl.patch``) on top, so firmware sees release 1.3's registers and ECO still reads 2. The
+locked bench, design files and both ECO patches judge the copy unchanged. The build is the setting ``LP=1``,
+off by default, so releases 1.0 to 1.3 keep building their recorded DEFs. Every target of release 1.3 still
+holds. The check adds a fixed 4 mW for each of the 24 SRAMs (96 mW) that no change of ours can reach, so the
+goal leaves 74 mW for the instance figures, against 114.7 mW in release 1.3.
+
+Where the power goes
+--------------------
+
+Release 1.3's spare layouts (recording run r14, which the release run r15 repeated with the same DEFs and
+figures) split as follows. ``scripts/power_table.py`` makes the split from the run's instance power table and
+the finished DEF. The clock tree is every buffer, inverter and gate on a path from a clock port to a clock pin,
+traced back through the DEF's nets (765 buffers and 9 gates in the base, 687 and 9 in the drop), and the
+parts agree with the report's clock, sequential and combinational groups to 0.01 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Part
+     - Base (mW)
+     - Drop (mW)
+   * - SRAMs, fixed
+     - 96.00
+     - 96.00
+   * - SRAMs, dynamic
+     - 73.43
+     - 73.47
+   * - Flops
+     - 19.09
+     - 19.48
+   * - Clock tree
+     - 11.65
+     - 10.93
+   * - Logic
+     - 7.28
+     - 7.29
+   * - Leakage
+     - 3.23 (SRAMs 3.09)
+     - 3.23 (SRAMs 3.09)
+   * - Total
+     - 210.68
+     - 210.41
+
+The SRAMs' dynamic power is nearly all clock. The SRAM model charges 2.69 pJ for every cycle at its clock pin
+(1.345 pJ on each edge), whether ce_in is asserted or not, and almost nothing on its other pins. Every RAM runs
+on its lane's gated clock, which is open in 96.5% to 98.8% of the workload's cycles, so each RAM costs about
+3 mW however rarely it is used. A gate that opens only in the cycles that read or write a RAM leaves it 2.69 pJ
+per access, and saves 2.69 pJ times the clock rate times the difference between the lane gate's open share
+and the RAM's access rate. The access rate is the duty of the RAM's ce_in in the workload run, and it is the
+same in every lane to four digits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 21 21
+
+   * - RAM
+     - Access rate
+     - Cycles per access
+     - Dynamic power, 8 RAMs (mW)
+     - Saved by a gate, 8 RAMs (mW)
+   * - Raw
+     - 0.1097
+     - 9.1
+     - 24.31
+     - 21.4
+   * - Coded
+     - 0.0066
+     - 150
+     - 24.17
+     - 24.0
+   * - Probability
+     - 0.9603
+     - 1.04
+     - 24.96
+     - 0.4
+
+A literal takes nine decisions, which is 18 cycles, and reads the raw RAM twice (its own row in FETCH_CURRENT
+and the match row in FETCH_MATCH). The load adds one row write per beat. That gives about one access in nine cycles.
+The coded RAM takes a row write for every 16 coded bytes and a read per row when the packer collects the
+chunk, about one access in 150 cycles. The probability RAM alternates a read and a write cycle for every
+decision and is accessed in nearly every cycle, so it keeps its lane's clock. A gate there would save about
+0.4 mW and cost a tree branch of its own.
+
+Levers
+------
+
+The levers and their estimated savings on the base are given below. With the two that are taken, the base
+should land near 165 mW and the drop a little lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Lever
+     - Saving (mW)
+     - Release 1.4
+   * - A clock gate for each raw and coded RAM (16 gates)
+     - 45.4
+     - Taken
+   * - Bank gates on the data registers of the two ingress skid buffers (4 gates)
+     - 0.6
+     - Taken
+   * - Reading the match row only for a literal after a match
+     - 1.4
+     - Not taken
+   * - Holding the raw RAMs' write data in idle cycles
+     - 0.2
+     - Not taken
+
+RAM gates. Each raw and coded RAM gets its own ICG cell, enabled only in the cycles that read or write it, with
+SE on scan_en as on the lane gates. Note that the enable is checked at the gate's clock pin, which the clock
+reaches one leaf tree (about 100 ps at SS) before the RAM's own clock pin, so the access decode has that much
+less time than ce_in has today. In a cycle without an access the model now sees no clock edge, so rd_out holds
+instead of going to X. The units use rd_out only in the cycle after a read, so neither behaviour is relied on.
+
+Bank gates. The ingress registers both west streams in two-entry skid buffers, 146 bits an entry for raw data
+and 69 for tokens, about 430 data bits in all. They run on the ungated clock and are idle in about 97% of the
+workload's cycles. The raw skid's output entry loads in 2.7% of cycles (the duty of raw_tvalid), and the second
+entries never load, because both ports stay ready throughout the run. The 436 flops under ``u_ingress.u_raw_skid``
+and ``u_ingress.u_tok_skid`` draw 0.61 mW (0.41 mW and 0.20 mW), of which 0.60 mW is in the 430 data flops.
+A gate on each entry's bank saves nearly all of it. The data registers have no reset, so their gates need not
+open on reset as the lane gates do. The gates also remove the load-enable multiplexers in front of those
+registers, which matters more for area than the power does (see the ledger below).
+
+The match row is fetched for every literal but is only used for a literal after a match (state 7 or more).
+Skipping the read otherwise would save about 1.4 mW. It changes the lane's fetch sequence, and the goal is met
+without it, so it is left for a later release. Holding the raw RAMs' write data in idle cycles would need 128
+gates a lane on the shared west bus, about 0.46 points of utilization, for about 0.2 mW, and is not done.
+
+Clock gates and the one-gate rule
+---------------------------------
+
+The one-gate rule stays. No clock path passes more than one gate. The raw and coded RAMs are on their lane's
+gated clock today, and a RAM gate behind the lane gate would add its own delay and a leaf tree against the
+380 ps insertion and 60 ps skew limits. Each RAM gate therefore takes the lane's ungated clock from the same
+spine tap as the lane gate, and ANDs the lane's enable into its own. The tree stage tells RAM gates from lane
+gates, places each RAM gate beside its lane gate, and puts the delay that matches the lane's leaf
+levels behind the RAM gate rather than ahead of it. The RAM then gets its clock at the same time as the lane's
+flops, and the delay cells toggle only on an access too.
+
+Area ledger
+-----------
+
+The area is kept at placement start against the floorplan check's window, which ends at 58.00% for the base.
+The free core area outside the SRAMs is 19,507.2 um2, so a point is about 195 um2. Release 1.3's spare base
+starts at 57.95%, which leaves about 10 um2, and ECO 2's logic alone takes that. The multiplexers that the bank
+gates remove make the room. Without them the base would start at about 58.03% and fail the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Item
+     - Estimate (um2)
+     - Points
+     - Measured
+   * - Release 1.3's spare base at placement start
+     -
+     - 57.95%
+     - see run record
+   * - ECO 2's logic
+     - +10
+     - +0.05
+     - see run record
+   * - 16 RAM gates, ICGx1 at about 0.26 um2
+     - +4.2
+     - +0.02
+     - see run record
+   * - 4 bank gates, ICGx1
+     - +1.0
+     - +0.01
+     - see run record
+   * - Load-enable multiplexers removed, 430 bits at about 0.12 um2
+     - -51.6
+     - -0.26
+     - see run record
+   * - Release 1.4's base at placement start
+     - -36.4
+     - 57.76%
+     - see run record
