@@ -40,8 +40,13 @@ read_rtl -top lze {*}$sources
 set ::env(LZE_FREE_TEST) 1
 read_sdc -read_dir /opt/signoff constraints/lze_func.sdc
 
-# The inner stages guide the equivalence check of the layout netlists
-synthesize -effort high -stages $out_dir/stages
+# The inner stages guide the equivalence check of the layout netlists. LZE_SYNTH_GOAL, where set, names the
+# build's goal (the low-power layouts take area); without it the build keeps the tool's default goal.
+if {[info exists ::env(LZE_SYNTH_GOAL)] && $::env(LZE_SYNTH_GOAL) ne ""} {
+    synthesize -effort high -goal $::env(LZE_SYNTH_GOAL) -stages $out_dir/stages
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
 report_results
 write_netlist -flat -paths $out_dir/lze.v
 report_cell_usage > $out_dir/cells.rpt
