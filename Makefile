@@ -8,6 +8,22 @@ SOURCE_RTL := rtl/lze_pkg.sv rtl/$(VARIANT)/lze_rev_pkg.sv $(filter-out rtl/lze_
 # period keep their released values without GRADE.
 GRADES := fast
 GRADE_PERIOD_NS_fast := 0.869
+# Low-power layouts (LP=1): the fast grade with the spare field again, built from ECO 2's patched copy with
+# power/rtl.patch on top (SRAM and bank clock gates) and with the tree stage of power/cts.patch
+ifeq ($(LP),1)
+override GRADE := fast
+override SPARES := 1
+ifeq ($(ECO2),1)
+$(error LP=1 and ECO2=1 are two different builds; give one)
+endif
+GRADE_SRC := build/lp/src
+BUILD ?= build/lp/$(VARIANT)
+CHECKS ?= build/checks/lp-$(VARIANT)
+CTS_SCRIPT := build/lp/flow/cts.tcl
+SYNTH_GOAL := area
+endif
+export LZE_SYNTH_GOAL := $(SYNTH_GOAL)
+CTS_SCRIPT ?= flow/cts.tcl
 ifneq ($(GRADE),)
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
@@ -116,7 +132,7 @@ $(BUILD)/%/inputs.sha: FORCE
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
-	tools/synth.tcl tools/tools.mk
+	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL))
 $(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
 	$(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
@@ -149,9 +165,9 @@ $(BUILD)/placed.png: $(BUILD)/picture/inputs.sha
 # Clock tree, with repair at both corners
 LATER_STAGES := $(FLOW_COMMON) flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl flow/clock_latency.tcl
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/lze.odb
-$(BUILD)/cts/inputs.sha: STAGE_INPUTS = $(BUILD)/place/lze.odb $(LATER_STAGES) flow/cts.tcl scripts/clock_report.py
+$(BUILD)/cts/inputs.sha: STAGE_INPUTS = $(BUILD)/place/lze.odb $(LATER_STAGES) $(CTS_SCRIPT) scripts/clock_report.py
 $(BUILD)/cts/lze.odb: $(BUILD)/cts/inputs.sha
-	STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/place/lze.odb $(TIMED) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/place/lze.odb $(TIMED) $(LAYOUT) $(CTS_SCRIPT) > $(@D)/cts.log 2>&1 \
 		|| (tail -20 $(@D)/cts.log; exit 1)
 	grep "^timing:" $(@D)/cts.log
 	# The tree is judged on extracted wires (make clocks); on placement estimates a miss is only reported.
@@ -242,6 +258,10 @@ endif
 ifeq ($(ECO2),1)
 $(BUILD)/synth/inputs.sha: build/eco2/src/applied
 endif
+ifeq ($(LP),1)
+$(BUILD)/synth/inputs.sha: build/lp/src/applied
+$(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
+endif
 
 # ECO 2: a copy of ECO 1's patched copy and the interface document with eco/eco2.patch applied, and the design
 # files of the ECO 2 revisions
@@ -260,6 +280,29 @@ $(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha $(ECO_SRC)/applied
 	for variant in base drop; do python3 scripts/eco_design.py $(ECO2_SRC)/designs/lze_$$variant.json $(ECO2_SRC) \
 		build/eco2/designs/lze_eco2_$$variant.json || exit 1; done
 	touch $@
+
+# Low-power copy: ECO 2's patched copy with power/rtl.patch applied, and its design files. The bench, the model and
+# the cases are ECO 2's, unchanged.
+LP_SRC := build/lp/src
+LP_PATCH := power/rtl.patch
+.PHONY: lp-src
+lp-src: $(LP_SRC)/applied
+$(LP_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(LP_PATCH) scripts/eco_design.py
+$(LP_SRC)/applied: $(LP_SRC)/inputs.sha $(ECO2_SRC)/applied
+	cd $(LP_SRC) && rm -rf $(ECO_SOURCES) doc
+	cp -r $(addprefix $(ECO2_SRC)/,$(ECO_SOURCES) doc) $(LP_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH) > $(LP_SRC)/patch.log \
+		|| { cat $(LP_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(LP_SRC)/designs/lze_$$variant.json $(LP_SRC) \
+		build/lp/designs/lze_lp_$$variant.json || exit 1; done
+	touch $@
+
+# The low-power tree stage: the released stage script with power/cts.patch applied to a copy
+build/lp/flow/cts.tcl: flow/cts.tcl power/cts.patch
+	mkdir -p $(@D)
+	cp flow/cts.tcl $@
+	patch --no-backup-if-mismatch $@ < power/cts.patch > $(@D)/patch.log || { cat $(@D)/patch.log; rm -f $@; exit 1; }
 
 ifeq ($(ECO),1)
 
@@ -331,13 +374,13 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))
-GRADE_DESIGN = $(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)
+GRADE_CONFIG = $(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))
+GRADE_DESIGN = $(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
 	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \
 		--template signoff/lze_$(GRADE_CONFIG).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
-		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2)),fast_)$(VARIANT).json \
+		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2) $(LP)),fast_)$(VARIANT).json \
 		--config-out build/$(GRADE_CONFIG)/signoff/lze_$(GRADE_CONFIG)_$(VARIANT).toml
 endif
 
@@ -451,6 +494,10 @@ doc/layout.png: build/fast/base/final.png
 doc/spare_layout.png: build/spare/base/final.png build/spare/base/final/lze.def scripts/spare_picture.py
 	python3 scripts/spare_picture.py --def build/spare/base/final/lze.def --image $< --output $@
 
+# The README's picture of the finished low-power base with its clock gates marked
+doc/lp_layout.png: build/lp/base/final.png build/lp/base/final/lze.def scripts/gate_picture.py
+	python3 scripts/gate_picture.py --def build/lp/base/final/lze.def --image $< --output $@
+
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
 # make ECO=1 VARIANT=base CORE_PERIOD_NS=0.869 class-report
@@ -471,14 +518,31 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.3: both revisions side by side from a clean build. Each rebuilds releases 1.0, 1.1 and 1.2 and compares
-# them with their recorded MD5 sums, builds the spare layout at four threads and compares it with runs/spare.md5,
-# derives the ECO file again, runs the ECO 2 stage and compares its DEF with runs/eco2.md5, then runs the own
-# checks and the sign-off command on the spare and the ECO 2 layout. Each revision takes SIGNOFF_THREADS cores.
+# Release 1.4: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.3 and compares
+# their finished DEFs with their recorded MD5 sums, builds the low-power layout at four threads and compares it with
+# runs/lp.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS cores.
 # make signoff SIGNOFF_FLAGS=--record is the recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/lp-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_lp.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_lp.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/lp-*.md5 > /dev/null 2>&1; then cat build/release/lp-base.md5 build/release/lp-drop.md5 \
+		> build/release/lp.md5; echo "make signoff: low-power DEF MD5s recorded in build/release/lp.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.3: both revisions side by side from a clean build, as released in run r15. Each rebuilds releases 1.0, 1.1 and 1.2 and compares
+# them with their recorded MD5 sums, builds the spare layout at four threads and compares it with runs/spare.md5,
+# derives the ECO file again, runs the ECO 2 stage and compares its DEF with runs/eco2.md5, then runs the own
+# checks and the sign-off command on the spare and the ECO 2 layout. Each revision takes SIGNOFF_THREADS cores.
+# make signoff-1.3 SIGNOFF_FLAGS=--record was its recording run.
+.PHONY: signoff-1.3
+signoff-1.3:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/eco2-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_spare.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
