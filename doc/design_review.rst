@@ -5,7 +5,8 @@ Ardara-LZE design review
 The plan was checked before design work by working concrete cases through it, and the faults that could be
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
-against the released project (F1 to F4), and the plan of release 1.3, the spare field and ECO 2 (S1 to S5). Tests are named by their
+against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
+P4). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -251,3 +252,40 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        ``eco/eco2_VARIANT.eco``, applied by ``flow/eco2.tcl``, which refuses any cell change; sign-off's
        equivalence against the patched RTL is its proof.
      - SIGNOFF of lze-eco2-base and lze-eco2-drop with base_layers kept (runs r14 and r15)
+   * - P1
+     - The raw RAM is read twice per literal (its own row in FETCH_CURRENT and the match row in FETCH_MATCH),
+       so a workload lane makes 256 writes and 8,192 reads, one access in nine cycles rather than one in
+       eighteen. Behind a gate the raw RAM still takes about 0.34 mW, and the block lands near 166 mW rather
+       than 164 mW. The first power table also counted the SRAMs' leakage twice.
+     - medium
+     - The plan's estimate counts both reads and the SRAMs' leakage once. Reading the match row only for a
+       literal after a match is an RTL option worth about 1.4 mW, not taken in release 1.4.
+     - The sign-off power check's figures and the per-part table of each low-power layout beside release 1.3's
+       (``scripts/power_table.py``, runs r16 and r17)
+   * - P2
+     - Two gates in series: the raw and coded RAMs run on their lane's gated clock, so a RAM gate behind the
+       lane gate is hung as a leaf of the lane's tree, sized up and given a leaf tree of its own, and its RAM
+       arrives near 390 ps, over the 380 ps insertion limit and about 100 ps after the earliest register.
+     - high
+     - One gate on any clock path. Each RAM gate takes the lane's ungated clock from the spine tap of the
+       lane's pair and ANDs the lane gate's enable into its own. The bank gates of the ingress skids are on the
+       ungated clock.
+     - The clock report with every gated SRAM clock pin among the sinks (``make LP=1 clocks``), and sign-off's
+       clocks and gating checks on lze-lp-base and lze-lp-drop (runs r16 and r17)
+   * - P3
+     - The base starts over the utilization window: 57.95% plus ECO 2's gates and 16 RAM gates is about
+       58.02% before any bank is gated, and a synchronously reset bank frees 0.03 to 0.06 um2 a bit, not 0.12.
+     - high
+     - One area ledger at placement start, kept against 58.00%. The ingress skids (about 430 bits, no reset)
+       are gated first, and no write data is held.
+     - The floorplan check on both low-power layouts, with the ledger in the run record (runs r16 and r17)
+   * - P4
+     - The tree stage takes every SRAM clock pin off before the leaf trees and moves every gate to the mean
+       place of its loads, so a RAM gate, whose only load is that pin, has no loads and the stage stops. Past
+       that it would be sized and hung as a lane gate and its RAM would arrive about 100 ps early.
+     - medium
+     - The low-power tree stage (``power/cts.patch``) tells RAM gates from register gates by their one load,
+       places each beside its lane gate, copies the lane tree's buffer levels behind it and levels the RAM
+       against its lane's registers with buffers behind the gate, which toggle only on an access.
+     - The tree stage's log (one line a RAM with its buffers, arrival and lane mean) and the clock report with
+       the SRAM clock pins' arrivals (runs r16 and r17)
