@@ -53,6 +53,14 @@ function_group() {
         check eco2-function-$variant signoff run build/eco2/signoff/lze_eco2_$variant.toml \
             --only lock,design,bench -j 4 --out build/signoff/ci-function-eco2-$variant
     done
+
+    check lp-status-wrap make LP=1 status-wrap
+    check lp-reset-x make LP=1 xcheck
+    for variant in base drop; do
+        check lp-config-$variant make LP=1 VARIANT=$variant grade-config
+        check lp-function-$variant signoff run build/lp/signoff/lze_lp_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-lp-$variant
+    done
 }
 
 # The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
@@ -108,9 +116,25 @@ fast_flow_group() {
     check fast-equiv-base make GRADE=fast VARIANT=base equiv
 }
 
+lp_flow_group() {
+    lp="LP=1 VARIANT=base"
+    check lp-flow-base make $lp THREADS=4 finish
+    check lp-md5-base python3 scripts/check_md5.py --record runs/lp.md5 --revision base \
+        --file build/lp/base/final/lze.def --what "low-power layout base"
+    check lp-flow-results-base python3 scripts/check_flow.py --variant base --build build/lp \
+        --route-log build/lp/base/route_eco/route_eco.log
+    check lp-clocks-base make $lp clocks
+    check lp-vt-base make $lp vt
+    check lp-floorplan-base make $lp check
+    check lp-scan-base make $lp scan-check
+    check lp-equiv-base make $lp equiv
+}
+
 flow_group() {
     fast_flow_group > $results/fast_flow.out 2>&1 &
     fast_flow_pid=$!
+    lp_flow_group > $results/lp_flow.out 2>&1 &
+    lp_flow_pid=$!
     spare_flow_group > $results/spare_flow.out 2>&1 &
     spare_flow_pid=$!
     for variant in base drop; do
@@ -136,13 +160,14 @@ flow_group() {
         check scan-$variant make VARIANT=$variant scan-check
         check equiv-$variant make VARIANT=$variant equiv
     done
-    wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid
-    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out
+    wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid
+    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out
 }
 
-# The patched copies of the ECO 1 and ECO 2 revisions, which both groups read
+# The patched copies of the ECO 1 and ECO 2 revisions and the low-power copy, which both groups read
 check eco-src make eco-src
 check eco2-src make eco2-src
+check lp-src make lp-src
 function_group > $results/function.out 2>&1 &
 function_pid=$!
 flow_group
