@@ -20,8 +20,11 @@ GRADE_SRC := build/lp/src
 BUILD ?= build/lp/$(VARIANT)
 CHECKS ?= build/checks/lp-$(VARIANT)
 CTS_SCRIPT := build/lp/flow/cts.tcl
+ROUTE_ECO_SCRIPT := build/lp/flow/route_eco.tcl
+ROUTE_ECO_HOOKS := tools/wiring.tcl
 SYNTH_GOAL := area
 endif
+ROUTE_ECO_SCRIPT ?= flow/route_eco.tcl
 export LZE_SYNTH_GOAL := $(SYNTH_GOAL)
 CTS_SCRIPT ?= flow/cts.tcl
 ifneq ($(GRADE),)
@@ -184,9 +187,9 @@ $(BUILD)/route/lze.odb: $(BUILD)/route/inputs.sha
 
 # Timing ECO on the routed database (grades only)
 $(BUILD)/route_eco/inputs.sha: $(BUILD)/route/lze.odb
-$(BUILD)/route_eco/inputs.sha: STAGE_INPUTS = $(BUILD)/route/lze.odb $(LATER_STAGES) flow/route_eco.tcl
+$(BUILD)/route_eco/inputs.sha: STAGE_INPUTS = $(BUILD)/route/lze.odb $(LATER_STAGES) $(ROUTE_ECO_SCRIPT) $(ROUTE_ECO_HOOKS)
 $(BUILD)/route_eco/lze.odb: $(BUILD)/route_eco/inputs.sha
-	STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/route/lze.odb $(TIMED) $(LAYOUT) flow/route_eco.tcl > $(@D)/route_eco.log 2>&1 \
+	STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/route/lze.odb $(TIMED) $(LAYOUT) $(ROUTE_ECO_SCRIPT) > $(@D)/route_eco.log 2>&1 \
 		|| (tail -20 $(@D)/route_eco.log; exit 1)
 	grep "^timing:\|^route_eco:" $(@D)/route_eco.log
 
@@ -261,6 +264,7 @@ endif
 ifeq ($(LP),1)
 $(BUILD)/synth/inputs.sha: build/lp/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
+$(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
 
 # ECO 2: a copy of ECO 1's patched copy and the interface document with eco/eco2.patch applied, and the design
@@ -298,11 +302,11 @@ $(LP_SRC)/applied: $(LP_SRC)/inputs.sha $(ECO2_SRC)/applied
 		build/lp/designs/lze_lp_$$variant.json || exit 1; done
 	touch $@
 
-# The low-power tree stage: the released stage script with power/cts.patch applied to a copy
-build/lp/flow/cts.tcl: flow/cts.tcl power/cts.patch
+# The low-power tree and timing ECO stages: the released stage scripts with power/STAGE.patch applied to a copy
+build/lp/flow/%.tcl: flow/%.tcl power/%.patch
 	mkdir -p $(@D)
-	cp flow/cts.tcl $@
-	patch --no-backup-if-mismatch $@ < power/cts.patch > $(@D)/patch.log || { cat $(@D)/patch.log; rm -f $@; exit 1; }
+	cp flow/$*.tcl $@
+	patch --no-backup-if-mismatch $@ < power/$*.patch > $(@D)/patch_$*.log || { cat $(@D)/patch_$*.log; rm -f $@; exit 1; }
 
 ifeq ($(ECO),1)
 
