@@ -6,7 +6,7 @@ proc wiring_fault_nets {} {
     set nets {}
     set lines 0
     foreach line [split $text \n] {
-        if {[string trim $line] eq ""} continue
+        if {[string trim $line] eq "" || [string match {\[INFO *} $line]} continue
         if {![regexp {^(\S+) (\S+) (\S+) \(-?[0-9.]+, -?[0-9.]+\)$} $line -> kind net layer]} {
             error "wiring_fault_nets: cannot read the line '$line'"
         }
