@@ -1205,38 +1205,40 @@ Area ledger
 
 The area is kept at placement start against the floorplan check's window, which ends at 58.00% for the base.
 The free core area outside the SRAMs is 19,507.2 um2, so a point is about 195 um2. Release 1.3's spare base
-starts at 57.95%, which leaves about 10 um2, and ECO 2's logic alone takes that. The multiplexers that the bank
-gates remove make the room. Without them the base would start at about 58.03% and fail the check.
+starts at 57.95%, which leaves about 10 um2, and ECO 2's logic was estimated to take that. The multiplexers that
+the bank gates remove make the room. The measured column gives the cell area of the synthesized netlists by
+unit (the kit's cell sizes, before the scan swap) of release 1.3's spare base and the low-power base of
+recording run r16, and the floorplan check's figure at placement start.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 46 18 18
 
    * - Item
-     - Estimate (um2)
-     - Points
-     - Measured
+     - Estimate
+     - Measured (r16)
    * - Release 1.3's spare base at placement start
-     -
      - 57.95%
-     - see run record
-   * - ECO 2's logic
-     - +10
-     - +0.05
-     - see run record
-   * - 16 RAM gates, ICGx1 at about 0.26 um2
-     - +4.2
-     - +0.02
-     - see run record
-   * - 4 bank gates, ICGx1
-     - +1.0
-     - +0.01
-     - see run record
-   * - Load-enable multiplexers removed, 430 bits at about 0.12 um2
-     - -51.6
-     - -0.26
-     - see run record
+     - 57.95%
+   * - ECO 2's logic (status unit)
+     - +10 um2
+     - +0.2 um2
+   * - 16 RAM gates, ICGx1
+     - +4.2 um2
+     - +4.2 um2
+   * - 4 bank gates and the ingress skids' load-enable multiplexers removed (430 bits)
+     - -50.6 um2
+     - -51.8 um2
+   * - Lanes (enable terms of the RAM gates, and synthesis' own variation), other units
+     - 0
+     - -0.5 um2
    * - Release 1.4's base at placement start
-     - -36.4
      - 57.76%
-     - see run record
+     - 57.71%
+
+Synthesis decides much of this ledger. With its default goal, the low-power copy came out 104 um2 larger than
+ECO 2's copy, nearly all of it in the lanes' range coder and sequencer, which the power change does not touch,
+and the base started at 58.43%. Synthesis then kept its medium-effort build, where for ECO 2's copy it kept the
+high-effort one. The low-power layouts therefore synthesize with the area goal (``LP=1`` sets it), which keeps
+the high-effort build. The drop starts at 58.77% (release 1.3: 59.06%), and its utilization miss stands as
+listed.
