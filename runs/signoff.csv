@@ -111,6 +111,34 @@ lze-fast-drop,setup_slack_ns,0.040054
 lze-fast-drop,synth_cells,71438
 lze-fast-drop,timed_endpoints,69090
 lze-fast-drop,wire_length_um,722625
+lze-lp-base,bench_lane_chunk_cycles,74296
+lze-lp-base,cell_area_um2,12693.3
+lze-lp-base,core_area_um2,53214.7
+lze-lp-base,die_area_um2,55267.3
+lze-lp-base,excepted_endpoints,444
+lze-lp-base,exceptions,10
+lze-lp-base,hold_slack_ns,0.013882
+lze-lp-base,max_delays_ns,0.869
+lze-lp-base,period_ns,0.869
+lze-lp-base,power_mw,163.981
+lze-lp-base,setup_slack_ns,0.04024
+lze-lp-base,synth_cells,69421
+lze-lp-base,timed_endpoints,67982
+lze-lp-base,wire_length_um,727018
+lze-lp-drop,bench_lane_chunk_cycles,74296
+lze-lp-drop,cell_area_um2,12854.9
+lze-lp-drop,core_area_um2,53214.7
+lze-lp-drop,die_area_um2,55267.3
+lze-lp-drop,excepted_endpoints,436
+lze-lp-drop,exceptions,10
+lze-lp-drop,hold_slack_ns,0.011168
+lze-lp-drop,max_delays_ns,0.869
+lze-lp-drop,period_ns,0.869
+lze-lp-drop,power_mw,163.778
+lze-lp-drop,setup_slack_ns,0.037639
+lze-lp-drop,synth_cells,70411
+lze-lp-drop,timed_endpoints,69130
+lze-lp-drop,wire_length_um,727441
 lze-spare-base,bench_lane_chunk_cycles,74296
 lze-spare-base,cell_area_um2,12593.4
 lze-spare-base,core_area_um2,53214.7
