@@ -1240,5 +1240,5 @@ Synthesis decides much of this ledger. With its default goal, the low-power copy
 ECO 2's copy, nearly all of it in the lanes' range coder and sequencer, which the power change does not touch,
 and the base started at 58.43%. Synthesis then kept its medium-effort build, where for ECO 2's copy it kept the
 high-effort one. The low-power layouts therefore synthesize with the area goal (``LP=1`` sets it), which keeps
-the high-effort build. The drop starts at 58.77% (release 1.3: 59.06%), and its utilization miss stands as
+the high-effort build. The drop starts at 58.78% (release 1.3: 59.06%), and its utilization miss stands as
 listed.
