@@ -474,6 +474,18 @@ equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/sta
 		if [ $$status -eq 0 ]; then echo "equiv: PASS ($(CHECK_NETLIST))"; \
 		else echo "equiv: FAIL ($(CHECK_NETLIST), exit $$status)"; exit 1; fi
 
+# SRAM accesses and clock edges of the low-power copy in the bench's workload run: a gated SRAM takes clock edges
+# in its access cycles only, at the access rates of the plan
+.PHONY: access-check
+access-check: $(GRADE_SRC)/applied
+	@mkdir -p $(CHECKS)/access
+	@printf '%s\n' $(RTL) $(TESTBENCHES)/fakeram_256x128.sv $(TESTBENCHES)/models/ICGx1_ASAP7_75t_R.sv \
+		$(TESTBENCHES)/lze_tb.sv power/lze_access_tb.sv > $(CHECKS)/access/files.f
+	@$(call simulate,$(CHECKS)/access/files.f,lze_access_tb) +test=workload +cases=$(GRADE_SRC)/tests/cases/ \
+		> $(CHECKS)/access/sim.log 2>&1; status=$$?; grep '^ACCESS' $(CHECKS)/access/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^ACCESS PASS' $(CHECKS)/access/sim.log || \
+		{ tail -5 $(CHECKS)/access/sim.log; echo "access-check: FAIL (exit $$status)"; exit 1; }
+
 # Four-state check that no control output is unknown after each reset
 .PHONY: xcheck
 xcheck:

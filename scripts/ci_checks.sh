@@ -55,6 +55,7 @@ function_group() {
     done
 
     check lp-status-wrap make LP=1 status-wrap
+    check lp-access make LP=1 access-check
     check lp-reset-x make LP=1 xcheck
     for variant in base drop; do
         check lp-config-$variant make LP=1 VARIANT=$variant grade-config

@@ -85,6 +85,7 @@ step lp-scan make $lp THREADS=$threads scan-check
 step lp-equiv make $lp THREADS=$threads equiv
 step lp-reset-x make $lp THREADS=$threads xcheck
 step lp-status-wrap make $lp THREADS=$threads status-wrap
+step lp-access make $lp THREADS=$threads access-check
 step lp-config make $lp grade-config
 
 # The sign-off run waits for the revision's flows. The low-power layouts are held to release 1.1's finished base,
@@ -104,9 +105,9 @@ cat $logs/released.out $logs/released_spare.out
 
 # Result lines of the records and of the own checks
 for name in release-1.0-md5 release-1.1-md5 release-1.2-md5 release-1.3-spare-md5 release-1.3-eco2-file \
-    release-1.3-eco2-md5 lp-md5 lp-{flow-results,clocks,vt,floorplan,scan,equiv,reset-x,status-wrap}; do
+    release-1.3-eco2-md5 lp-md5 lp-{flow-results,clocks,vt,floorplan,scan,equiv,reset-x,status-wrap,access}; do
     [ -f $logs/$name.log ] || continue
-    grep -h "^md5:\|^eco2-file:\|check_flow:\|^core_clk\|^ring_clk\|^vt_share:\|check_floorplan: [^c]\|^scan-check:\|^equiv: \(PASS\|FAIL\)\|^XCHECK\|^STATUS-WRAP" \
+    grep -h "^md5:\|^eco2-file:\|^ACCESS\|check_flow:\|^core_clk\|^ring_clk\|^vt_share:\|check_floorplan: [^c]\|^scan-check:\|^equiv: \(PASS\|FAIL\)\|^XCHECK\|^STATUS-WRAP" \
         $logs/$name.log | grep -v "check_floorplan: chain" | sed "s/^/$variant $name: /"
 done
 exit $status
