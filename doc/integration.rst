@@ -458,3 +458,149 @@ VARIANT=base views`` (or ``drop``) writes the hand-off views to ``build/eco2/VAR
 - Port budgets are release 1.2's.
 - Power and IR drop: 210.7 mW (base) and 210.4 mW (drop) at TT in the workload run; static drop 0.38% on VDD and
   0.34% on VSS (base), 0.38% and 0.38% (drop), with the supplies ideal at the pin shapes on M9.
+
+Low-power layouts (release 1.4)
+===============================
+
+Release 1.4 is the fast grade's next set of base layers, for the controller's next part: both revisions
+(lze-lp-base, lze-lp-drop) at 1.15 GHz with ECO 2's function built into the logic, release 1.3's spare field,
+and clock gates on the raw and coded SRAMs and on the ingress skid buffers. The outline, pins, pin order, supply
+straps and clock entry are release 1.1's, and the sign-off command's frozen check held ports, pins, pin order
+and outline to release 1.1's finished base with no change. It is a new layout, so cells, tree, scan chains and
+spare placement differ from release 1.3's. Figures here are from recording run r16; release run r17 rebuilt the
+same DEFs.
+
+Views: ``make LP=1 VARIANT=base views`` (or ``drop``) writes the hand-off views to ``build/lp/VARIANT/views/``,
+as for release 1.2.
+
+Registers for firmware
+----------------------
+
+Firmware sees release 1.3's registers: ECO (0x06) reads 2, CHUNKS_BAD and PROTOCOL_ERRORS saturate at 0xFFFF,
+and every address, snapshot field and port is as in release 1.3 (see Registers for firmware (ECO 2) above).
+Nothing that firmware can read or write tells the gated SRAMs from release 1.3's.
+
+Power
+-----
+
+The sign-off command's power check, on the workload run at TT with the whole run and core_clk at 0.869 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part (mW)
+     - Release 1.3 base
+     - Low-power base
+     - Release 1.3 drop
+     - Low-power drop
+   * - SRAMs, fixed (4 mW each)
+     - 96.00
+     - 96.00
+     - 96.00
+     - 96.00
+   * - SRAMs, dynamic
+     - 73.43
+     - 27.94
+     - 73.47
+     - 27.91
+   * - Flops
+     - 19.09
+     - 18.54
+     - 19.48
+     - 18.98
+   * - Clock tree
+     - 11.65
+     - 10.89
+     - 10.93
+     - 10.49
+   * - Logic
+     - 7.28
+     - 7.36
+     - 7.29
+     - 7.15
+   * - Leakage
+     - 3.23
+     - 3.26
+     - 3.23
+     - 3.26
+   * - Total
+     - 210.68
+     - 163.98
+     - 210.41
+     - 163.78
+
+The gated raw RAM takes a clock edge in 11.0% of cycles and the coded RAM in 0.67%, so the SRAMs' dynamic power
+now follows the traffic: a controller that runs the block below its full stream rate saves more. The probability
+RAMs keep their lane's clock. Static IR drop at this power is 0.37% on VDD and 0.37% on VSS (base), 0.42% and
+0.34% (drop), with the supplies ideal at the pin shapes on M9.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Gate (ICG cell)
+     - Enable
+     - Clocks
+   * - ``g_lane[N].u_lane.u_clock_gate.u_cell`` (ICGx4, SLVT)
+     - lane busy, as before
+     - the lane's registers and its probability RAM
+   * - ``g_lane[N].u_lane.u_raw_clock_gate.u_cell`` (ICGx2, SLVT)
+     - lane enable AND raw RAM read or write
+     - the raw RAM's clock pin, through four to six buffers
+   * - ``g_lane[N].u_lane.u_coded_clock_gate.u_cell`` (ICGx2, SLVT)
+     - lane enable AND coded RAM read or write
+     - the coded RAM's clock pin, through four to six buffers
+   * - ``u_ingress.u_raw_skid.g_banks.u_out_gate.u_cell``, ``u_skid_gate.u_cell``, and the same in
+       ``u_tok_skid`` (ICGx4, SLVT)
+     - the entry's load condition
+     - the 146 or 69 data registers of each entry
+   * - ``u_packer.u_gate.u_cell`` (ICGx4, SLVT)
+     - packer busy, as before
+     - the packer's registers
+
+No clock path passes two gates: each RAM gate takes the ungated clock from a buffer at its lane pair's spine tap,
+beside the lane gate, with the lane gate's enable ANDed into its own. Clock arrivals at SS on the extracted
+layouts (``make LP=1 clocks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock at SS
+     - Low-power base
+     - Low-power drop
+   * - core_clk earliest, latest (ps)
+     - 299.6, 337.9
+     - 299.5, 351.7
+   * - core_clk skew (ps)
+     - 38.3
+     - 52.2
+   * - Gated raw and coded RAM clock pins (ps)
+     - 303.3 to 336.4
+     - 299.5 to 339.3
+   * - Skid bank registers, mean (ps)
+     - 311.0
+     - 318.7
+   * - ring_clk earliest, latest (ps)
+     - 71.8, 73.3
+     - 74.8, 76.4
+
+The insertion is 0.9 ps later (base) and 11.0 ps later (drop) than release 1.3's, so a controller that swaps
+releases rebalances the core_clk pin by that much. The sign-off command read the core_clk port registers' skew
+at SS in the functional mode as 15.4 ps (base) and 18.4 ps (drop), against its bound of 43.45 ps.
+
+Test
+----
+
+Every gate's test enable is on scan_en, so shift opens every gate and each gated SRAM and skid register takes
+every shift clock, as the lane's registers do. The 16 chains keep release 1.2's make-up, with the skid registers
+on their chains as before and the spare flops off them; ``make LP=1 scan-check`` shifts all 16 through the
+finished netlist. In capture, the gated SRAMs see a clock only in their access cycles, as in the functional
+mode.
+
+Timing at sign-off: setup at SS +40.2 ps (base) and +37.6 ps (drop) in the functional mode, +624.6 and +564.2 ps
+in shift; hold at FF +13.9 and +11.2 ps. Port budgets are release 1.2's.

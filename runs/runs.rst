@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
-in functional mode, in ps; the fast grade's rows (r12 to r15) at core_clk 0.869 ns, the others at 0.952 ns.
+in functional mode, in ps; the fast grade's rows (r12 to r17) at core_clk 0.869 ns, the others at 0.952 ns.
 Each run has a record beside this table.
 
 .. list-table::
@@ -308,3 +308,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,930 cells, 55,267 die
+   * - r16
+     - 486a818
+     - low-power base
+     - recording sign-off, PASS
+     - +40.2 (sign-off)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 12,693 cells, 55,267 die
+   * - r16
+     - 486a818
+     - low-power drop
+     - recording sign-off, PASS
+     - +37.6 (sign-off)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,855 cells, 55,267 die
