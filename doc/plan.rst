@@ -1200,6 +1200,16 @@ gates, places each RAM gate beside its lane gate, and puts the delay that matche
 levels behind the RAM gate rather than ahead of it. The RAM then gets its clock at the same time as the lane's
 flops, and the delay cells toggle only on an access too.
 
+The spine limits where the new gates can hang. Put straight on it, the 16 RAM gates and 4 bank gates made 33
+pins in place of 13, four of them far west at the ingress, and every branch came 30 to 56 ps later (run r16).
+So the four RAM gates of a lane pair hang on one BUFx6f at the pair's tap, and the bank gates on one more,
+placed within the spine's reach: 18 pins, and the branches within 9 ps of release 1.3's. Those five buffers
+toggle every cycle, which costs far less than the gates save. Behind each RAM gate the stage copies the masters
+of the lane tree's buffers from the lane gate down to the leaf nearest the RAM, adds the SRAM buffer, and then
+adds a BUFx4 at a time while the RAM arrives more than 22 ps before its lane's registers on average. The copies
+alone left the RAMs 60 to 100 ps early, because they each drive one pin where the lane tree's buffers drive
+many.
+
 Area ledger
 -----------
 
