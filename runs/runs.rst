@@ -328,3 +328,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,855 cells, 55,267 die
+   * - r17
+     - 4d1f6ec
+     - low-power base
+     - release sign-off, PASS (a start on b39619c passed with the lock check not applicable)
+     - +40.2 (sign-off)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 12,693 cells, 55,267 die
+   * - r17
+     - 4d1f6ec
+     - low-power drop
+     - release sign-off, PASS (a start on b39619c passed with the lock check not applicable)
+     - +37.6 (sign-off)
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,855 cells, 55,267 die
