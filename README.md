@@ -7,12 +7,130 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Finished spare base layout with its spare groups marked](doc/spare_layout.png)
+![Finished low-power base layout with its clock gates marked](doc/lp_layout.png)
 
-The picture is the finished spare base of release 1.3 (recording run r14, the same DEF as release run r15):
-SRAMs in green, two tiers of four lanes around the central channel, and the 75 spare groups marked, dense groups
-in magenta, plain groups in yellow, the ten groups with spare flops ringed in white. `make doc/spare_layout.png`
-draws it. The routed fast grade base of release 1.2 (run r13) is [doc/layout.png](doc/layout.png).
+The picture is the finished low-power base of release 1.4 (recording run r16, the same DEF as release run r17):
+SRAMs in green, two tiers of four lanes around the central channel, the 16 SRAM clock gates marked in cyan and
+the lane, packer and skid bank gates in red, all in the channel beside their spine taps. `make doc/lp_layout.png`
+draws it. Release 1.3's finished spare base with its spare groups marked is
+[doc/spare_layout.png](doc/spare_layout.png), and release 1.2's routed fast grade base
+[doc/layout.png](doc/layout.png).
+
+## Release 1.4: the fast grade's next base layers at lower power
+
+Release 1.4 builds both revisions again for the controller's next part, whose budget gives each engine at most
+170 mW on the workload run: core_clk at 0.869 ns in release 1.1's outline and pin map, ECO 2's function built
+into the logic (firmware sees release 1.3's registers, ECO reads 2), release 1.3's spare field, and the power cut
+by clock gates (`make LP=1 VARIANT=base|drop finish`, in `build/lp/VARIANT/`, sign-off configurations lze-lp-base
+and lze-lp-drop). The sources are ECO 2's patched copy with `power/rtl.patch` on top; the tree and timing ECO
+stages are copies of the released scripts with `power/cts.patch` and `power/route_eco.patch` applied, and
+synthesis takes the area goal. `LP=1` is off by default, so releases 1.0 to 1.3 keep building their recorded
+DEFs. The [plan](doc/plan.rst)'s section "Power recovery" gives where the power goes, the levers, the one-gate
+rule and the area ledger, and the [design review](doc/design_review.rst) cases P1 to P4 name their tests.
+
+- SRAM clock gates: each raw and coded RAM behind a clock gate of its own, open only in the cycles that read or
+  write it, with the lane gate's enable ANDed in and the test enable on scan_en. The tree stage tells them from
+  the register gates, hangs them on a buffer at their lane pair's spine tap beside the lane gate, and puts the
+  lane tree's buffer levels behind each gate, leveled against the lane's registers, so that no clock path passes
+  two gates and the delay toggles only on an access. The raw RAM now takes a clock edge in 11.0% of cycles
+  (8,448 accesses a lane, two reads per literal and a write per beat, review case P1), the coded RAM in 0.67%.
+- Bank gates on the data registers of the two ingress skid buffers (430 bits, no reset), which also remove their
+  load-enable multiplexers: -51.8 um2, which keeps the base at 57.71% at placement start.
+- The probability RAM keeps its lane's clock (it is accessed in 96% of cycles), the match row is still read for
+  every literal (about 1.4 mW, not taken), and the raw RAMs' write data is not held.
+
+Release 1.4 is the commit that carries this README; the release run r17 below rebuilt r16's layouts and signed
+them off.
+
+Figures of r16 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold,
+floorplan and access figures from the project's scripts on the same layouts), beside release 1.3's ECO 2
+layouts, which the controller takes today:
+
+| Target | Limit | Low-power base | Low-power drop | Release 1.3 ECO 2 base | Release 1.3 ECO 2 drop |
+| --- | --- | --- | --- | --- | --- |
+| Power at TT, workload run | at most 170 mW | 163.98 mW | 163.78 mW | 210.7 mW | 210.4 mW |
+| core_clk, func, setup at SS | no negative slack at 0.869 ns | +40.2 ps | +37.6 ps | +27.2 ps | +21.3 ps |
+| Hold at FF, every mode | no negative slack | +13.9 ps | +11.2 ps | +9.3 ps | +14.5 ps |
+| Scan shift setup at SS | no negative slack | +625 ps | +564 ps | +552 ps | +610 ps |
+| core_clk insertion at SS, SRAM pins and spare flops among the sinks | at most 380 ps | 337.9 ps | 351.7 ps | 337.0 ps | 340.7 ps |
+| core_clk skew at SS | at most 60 ps | 38.3 ps | 52.2 ps | 47.6 ps | 38.9 ps |
+| SLVT share of cells | at most 25% | 9.89% | 9.11% | 7.75% | 8.08% |
+| Utilization at placement start, spares included | 57% base (one point), about 62% drop | 57.71% | 58.78% (listed miss) | 57.95% | 59.06% (listed miss) |
+| Spare field, coverage | at most 80 um2, 25 um | 72.93 um2, 23.43 um | 72.93 um2, 23.37 um | 72.93 um2, 23.37 um | same |
+| Static IR drop per rail | at most 3% | 0.37%, 0.37% | 0.42%, 0.34% | 0.38%, 0.34% | 0.38%, 0.38% |
+| Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
+| Outline, ports, pins, pin order | release 1.1's finished base | frozen: 0 changes | 0 changes | 0 changes | 0 changes |
+
+Power by part (mW, the power check's instance figures split by `scripts/power_table.py`):
+
+| Part | Low-power base | Low-power drop | Release 1.3 base (r14) | Release 1.3 drop (r14) |
+| --- | --- | --- | --- | --- |
+| SRAMs, fixed (4 mW each, added by the check) | 96.00 | 96.00 | 96.00 | 96.00 |
+| SRAMs, dynamic | 27.94 | 27.91 | 73.43 | 73.47 |
+| Flops | 18.54 | 18.98 | 19.09 | 19.48 |
+| Clock tree | 10.89 | 10.49 | 11.65 | 10.93 |
+| Logic | 7.36 | 7.15 | 7.28 | 7.29 |
+| Leakage | 3.26 | 3.26 | 3.23 | 3.23 |
+| Total | 163.98 | 163.78 | 210.68 | 210.41 |
+
+The RAM gates' share is the SRAM row's 45.5 mW, since the SRAMs' power follows their clock alone; the skid bank
+gates' share is 0.59 mW, read on the skid flops. Neither was measured on layouts that differ by that lever
+alone, so the clock tree's -0.76 mW and logic's +0.08 mW (base) are not assigned to a lever.
+
+Worst paths at sign-off (r16): setup from g_lane[2]'s probability output into its range coder's bound (base) and
+through g_lane[1]'s probability RAM (drop); hold on a scan link in g_lane[2]'s range coder (base, +13.9 ps) and
+from tok_tdata[33] into the token skid's output entry (drop, +11.2 ps), which the new bank gate clocks. The
+worst gating setup, on the flow's extraction, is +73.4 ps at g_lane[2]'s raw RAM gate (base) and +104.0 ps at the
+token skid's output gate (drop). Release 1.3's thin spots moved: hold from the west bus into the raw RAM's write
+data is +22.6 ps (base) and +21.9 ps (drop) on the flow's extraction, against +9.3 ps at release 1.3's sign-off,
+and setup into the saturating counters, now in synthesized logic, is +154.1 and +106.8 ps there, against +27.2
+and +21.3 ps through ECO 2's spares.
+
+What stays open:
+
+- The drop's utilization miss stands as listed in [signoff/pending](signoff/pending): 58.78% in the low-power
+  drop.
+- The drop's skew is 52.2 ps of the 60 ps allowed (release 1.3: 38.9 ps), between g_lane[3]'s gated coded RAM
+  (299.5 ps) and g_lane[5]'s probability RAM (351.7 ps), which stays on its lane gate. The drop's thinnest hold,
+  +11.2 ps, is a west port into the token skid's output entry, which its bank gate now clocks.
+- The lever shares were not measured on layouts that differ by one lever alone (see above).
+- Mutants: the sequencer's raw_read stuck at 1 survives the locked bench, because it changes only how often the
+  raw RAM is read; the project's access check (`make LP=1 access-check`) catches it, and it is one of the low-power
+  configurations' faults. load_done stuck at 0 in load_write survives in the drop, and the byte FIFO constant bit
+  in the base, beside the two survivors of release 1.3 (recording run r16).
+- As in release 1.3: the DRC deck runs on a fifth of the die's windows, the kit has no device-level LVS deck, the
+  SRAMs are black boxes with a typical-only view (so power and IR drop are estimates, and the 96 mW that the check
+  adds for them is not the design's to change), and saturation at 0xFFFF is tested on the status unit's bench and
+  in the model tests, not at block level.
+
+### Release run of release 1.4
+
+In r17, `make signoff` ran once, as one command, on a fresh clone of 4d1f6ec with `build/` empty, in 51
+minutes: for each revision side by side it rebuilt releases 1.0 to 1.3 and compared their ten DEFs with their
+records (all equal, and the ECO 2 files derived again equal to the committed ones), built the low-power layout
+at four threads and compared its DEF with the recording run r16's (`runs/lp.md5`, equal), ran the own checks and
+signed off with `--release`:
+
+    SIGNOFF PASS lze-lp-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-lp-drop: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every own check passed on both layouts: flow results, clock insertion and skew with the 24 SRAM clock pins and the
+12 spare flops among the sinks, SLVT share, floorplan with the spare figures, scan shift through all 16 chains,
+equivalence with the RTL of the low-power copy, the four-state reset check, the status block's wrap with ECO 2's
+saturation, and the SRAM access check. The faults check caught ECO 2's faults, the reset fault and the power
+change's own two faults (the raw RAM gate open with its lane gate, raw_read stuck at 1) on both layouts. 4d1f6ec
+is the code of b39619c with documents added; the commits since change only documents, run records and
+`tools/log_excerpts.rst`, so the release builds what 4d1f6ec builds. [runs/r17-release-1.4.rst](runs/r17-release-1.4.rst)
+keeps the result lines and excerpts of the sign-off reports, and
+[runs/r16-release-1.4-recording.rst](runs/r16-release-1.4-recording.rst) the recording run, the tree stage's
+tries, the power table, the area ledger and the own checks' runs on bad inputs.
+
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of a6d657c with an empty HOME: 90 passed, 0
+failed, in 1,081 s (18 minutes), with the machine otherwise idle. It adds to release 1.3's checks the low-power
+copy, its status bench, reset check and access check, lock, design and bench of both low-power revisions, and
+the low-power base's whole flow at four threads with its MD5 against `runs/lp.md5`, flow results, clocks, SLVT,
+floorplan, scan and equivalence. The low-power drop's flow runs in the release run only, as the spare and fast
+drops do.
 
 ## Release 1.3: spare cells in the base layers, and ECO 2 in metal only
 
@@ -39,7 +157,7 @@ cases S1 to S5 name their tests.
   in the base layers, ports, pins, pin order, outline and M8, V8 and M9 of each ECO 2 layout against its spare
   layout, and equivalence with the patched RTL passed.
 
-Release 1.3 is the commit that carries this README; the commits since 1fb8a23 change only documents, run
+Release 1.3 is commit 3c3c21b; the commits since 1fb8a23 change only documents, run
 records and `tools/log_excerpts.rst`, so the release builds what 1fb8a23 builds. In r15, `make signoff` ran once,
 as one command, on a fresh clone of 1fb8a23 with `build/` empty, in 62 minutes: for each revision side by side it
 rebuilt releases 1.0, 1.1 and 1.2 and compared their six DEFs with their records (all equal), built the spare
@@ -315,16 +433,19 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks. Prints one line a check and `N passed, N failed`. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks; for release 1.4, the low-power copy, its status bench, reset check, access check, lock, design and bench of both revisions, and the low-power base's flow with its MD5 and checks. Prints one line a check and `N passed, N failed`. |
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.3: both revisions side by side from a clean build, each rebuilding releases 1.0, 1.1 and 1.2 and comparing their DEFs with `eco/start.md5`, `eco/finished.md5` and `runs/fast.md5`, beside the spare layout's flow at four threads and its DEF against `runs/spare.md5`; then the ECO file derived again, the ECO 2 stage and its DEF against `runs/eco2.md5`, views and own checks of both layouts, and `signoff run --release` on the spare and then the ECO 2 layout (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff` | Release 1.4: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.3 and comparing their ten DEFs with `eco/start.md5`, `eco/finished.md5`, `runs/fast.md5`, `runs/spare.md5` and `runs/eco2.md5`, the low-power layout's flow at four threads and its DEF against `runs/lp.md5`, its views and own checks, and `signoff run --release` on it (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff-1.3` | Release 1.3's run of the spare and ECO 2 layouts (62 minutes in run r15). |
 | `make signoff-1.2` | Release 1.2's run of the fast grade (78 minutes in run r13). |
 | `make signoff-1.1` | Release 1.1's sign-off of both ECO revisions (63 minutes in run r11). |
 | `make GRADE=fast VARIANT=base finish` | The fast grade of a revision in `build/fast/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `grade-config` and `class-report` take `GRADE=fast` too. |
 | `make GRADE=fast SPARES=1 VARIANT=base finish` | The spare layout of a revision in `build/spare/VARIANT/`; the same checks take `GRADE=fast SPARES=1`. |
 | `make GRADE=fast ECO2=1 VARIANT=base finish` | ECO 2 on the finished spare layout (built at four threads and checked by MD5 first) in `build/eco2/VARIANT/`; `eco2-file` derives the ECO file again and compares it with the committed one; the checks take `GRADE=fast ECO2=1`. |
+| `make LP=1 VARIANT=base finish` | The low-power layout of a revision in `build/lp/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check` and `grade-config` take `LP=1` too. |
+| `python3 scripts/power_table.py --run build/signoff/lze-lp-base --def build/lp/base/final/lze.def` | Power by part from a sign-off run's instance figures; several `--run`, `--def` and `--label` give columns side by side. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
 
 ## Layout of the repository
@@ -340,7 +461,8 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `flow/` | Layout stages in OpenROAD Tcl, the ECO 1 stage with its netlist patch script, the spare field and its map, the ECO 2 stage, and the floorplan and pin scripts |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and CI |
-| `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions and the fast grade, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions, the fast grade, the spare, ECO 2 and low-power layouts, the locked limits and the pending list |
+| `power/` | Release 1.4's patches: the power change on ECO 2's copy, and the tree and timing ECO stages of the low-power layouts; the SRAM access bench |
 | `designs/` | Design files of the two revisions |
 | `eco/` | The ECO 1 and ECO 2 patches of the sources, ECO 2's ECO files of both revisions, and the recorded MD5s of release 1.0's and release 1.1's finished DEFs |
-| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the DEF MD5s of the fast grade, the spare layouts and the ECO 2 layouts |
+| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the DEF MD5s of the fast grade, the spare layouts, the ECO 2 layouts and the low-power layouts |
