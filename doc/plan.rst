@@ -1252,3 +1252,306 @@ and the base started at 58.43%. Synthesis then kept its medium-effort build, whe
 high-effort one. The low-power layouts therefore synthesize with the area goal (``LP=1`` sets it), which keeps
 the high-effort build. The drop starts at 58.78% (release 1.3: 59.06%), and its utilization miss stands as
 listed.
+
+Clock gating and a narrower outline
+===================================
+
+Release 1.5 builds the low-power grade again for the controller's next revision, which adds a block to the
+engines' row in the same die and the same power budget. Each engine gives back width and power: at most
+160 mW on the sign-off power check's workload run (release 1.4: 163.98 mW base, 163.78 mW drop), and a die of
+at most 54,500 um2 at the row's height of 192.780 um, so at most 282.7 um wide against 286.686 um today. Both
+revisions are built at 869 ps with release 1.4's function (ECO 2 in the logic, so ECO still reads 2 and
+firmware sees release 1.3's registers), its SRAM and skid gates and release 1.3's spare field. Their sign-off
+configurations are ``lze-narrow-base`` and ``lze-narrow-drop``, built by the setting ``NARROW=1`` from the
+low-power copy with ``narrow/rtl.patch`` on top, and held to the locked narrow limits. The setting is off by
+default, so releases 1.0 to 1.4 keep building their recorded DEFs. Every target of release 1.4 stands except
+the frozen outline and pin places, which this release changes on purpose (see the outline below).
+
+The lever is the register banks. Release 1.4 still loads most of its flops through an enable multiplexer, and
+every one of them takes the clock in every cycle behind only 13 register gates. A clock gate per bank stops
+those clock pins while the bank holds, and removes the multiplexers, which pays for the narrower outline.
+
+Bank census
+-----------
+
+The census reads release 1.4's synthesized base netlist (``scripts/bank_census.py``). A bank is the set of
+flops whose AO32 enable multiplexer has the same hold condition, the AND term that reads the flop's own output
+through its QN inverter. The netlist has 15,261 flops. 12,357 of them have a load enable, and 9,623 load
+through an AO32 hold term. 9,405 bits sit in 556 banks of four bits or more, and 532 of those banks have a
+synchronized reset in their hold condition (529 the core reset, 3 the ring reset), two to six logic levels
+back. Their multiplexers take 1,097 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 18 18 12
+
+   * - Unit (eight lanes summed)
+     - Banks
+     - Bits
+     - Multiplexers (um2)
+     - Net if gated (um2)
+     - Idle share
+   * - Token queue
+     - 64
+     - 2,935
+     - 342.3
+     - -358.7
+     - 0.999
+   * - Lane FIFOs (command, literal, byte, decision, shift)
+     - 112
+     - 1,750
+     - 204.1
+     - -164.0
+     - 0.972
+   * - Byte unit
+     - 153
+     - 1,311
+     - 152.9
+     - -105.2
+     - 0.945
+   * - Packer
+     - 25
+     - 1,084
+     - 126.4
+     - -147.7
+     - 0.994
+   * - Sequencer
+     - 77
+     - 691
+     - 80.6
+     - -35.5
+     - 0.887
+   * - Range coder
+     - 31
+     - 426
+     - 49.7
+     - -26.1
+     - 0.516
+   * - Lane top
+     - 40
+     - 422
+     - 49.2
+     - -28.2
+     - 0.988
+   * - Token check
+     - 23
+     - 291
+     - 33.9
+     - -17.8
+     - 0.999
+   * - Probability unit
+     - 24
+     - 284
+     - 33.1
+     - -16.6
+     - 0.594
+   * - Ring
+     - 4
+     - 119
+     - 13.9
+     - -13.1
+     - 0.916
+   * - Ingress
+     - 3
+     - 92
+     - 10.7
+     - -9.7
+     - 0.990
+   * - Total
+     - 556
+     - 9,405
+     - 1,097.0
+     - -922.6
+     -
+
+The idle share is the share of the workload run's cycles in which the bank neither loads nor resets, weighted by
+bits. It is read from the activity that sign-off's power check annotates on release 1.4's finished base: the
+static probability of the multiplexer's load select pin, or of its hold pin where the netlist has no load
+select. The net area counts the multiplexers and the QN inverters that feed only a hold term out, and an ICGx1
+(0.262 um2) and, inside a lane or the packer, an AND2 for the unit's enable (0.087 um2) in. Where the reset
+stays in a bank, its AND stays in front of the D pin at about 0.03 um2 a bit.
+
+Per-bank ledger
+---------------
+
+The census writes one row a bank (``narrow/bank_census_lp_base.csv``, a generated file): unit and lane,
+bits, the registers, the hold condition, whether a reset reaches it and how many levels back, multiplexer and
+inverter area, net area if gated and idle share. A gate costs about three multiplexers once the unit enable's
+AND is counted, so banks are chosen from this ledger rather than by width. 536 of the 556 banks of four bits
+or more save area when gated, and 20 do not (most of them 4 to 11 bits with the reset kept, or counters
+whose load term also reads their own output).
+
+We gate the banks that save area and are idle most of the time: every entry of the token queue and of the
+lane FIFOs, and the wide load-enable banks of the byte unit, the sequencer, the lane top, the token check and
+the packer. Their payload banks drop the reset as well (see Resets), which frees the reset AND too. The range
+coder's normalization registers and the probability row load in about half the cycles, their enables are the
+latest decodes of the lane, and they save little, so they keep their multiplexers. Banks of fewer than four
+bits keep theirs. The run record lists the banks gated by unit, from the RTL's gates and from the gate check's
+idle shares in the workload run.
+
+Power estimate
+--------------
+
+On the sign-off power check of release 1.4's base, a flop's clock pin takes about 1.22 uW, and the leaf
+buffers under the unit gates about 0.43 uW more for each flop they drive (the tree's 10.89 mW over its
+sinks, leaf levels only). A gated bank saves both in its idle cycles. The costs run every cycle: an ICGx1's
+clock pin (about 1.6 uW, 0.9 mW for 550 gates) and every buffer on the ungated nets that reach the gates
+(about 3.4 uW a BUFx4). The delay that levels a bank branch sits behind its gate and toggles only when the
+bank loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item, every bank of four bits or more
+     - Saves (mW)
+     - Costs (mW)
+   * - Flop clock pins in idle cycles (9,405 bits)
+     - 10.8
+     -
+   * - Leaf buffers under the unit gates
+     - 3.8
+     -
+   * - Gates' own clock pins (about 550)
+     -
+     - 0.9
+   * - Buffers on the ungated nets to the gates (600 to 1,000)
+     -
+     - 2.0 to 3.4
+   * - Net
+     - 10 to 12
+     -
+
+That puts the base near 153 mW against the 160 mW goal. The run record counts both sides from the power
+check's instance figures (``scripts/power_table.py``), with the flops and clock tree rows beside release
+1.4's.
+
+Resets
+------
+
+In release 1.4's netlist most banks have the synchronized core reset in their hold condition, because the RTL
+resets FIFO entries and token fields along with the state. A gate's enable must settle at the gate's clock pin,
+which the clock reaches a gate delay and one or two leaf levels before the bank's flops, and the ICGx1's enable
+setup at SS (55 to 64 ps) is longer than a scan flop's. The die-wide reset tree ends close to the flops' D pins
+today, so with the reset in nearly every enable most banks would be late and would have to keep their
+multiplexers. We change the resets in two ways.
+
+- Payload registers whose contents a valid bit, a count or a pointer qualifies (FIFO and queue entries, token
+  fields, read data) drop their reset. This also takes the reset AND out of their data path. The four-state
+  reset check shows that no control output is unknown after reset.
+- Each lane and the packer register the synchronized core reset once, on the unit's ungated clock beside its
+  spine tap, and take every reset of the unit and every gate enable from that register. No gate's enable
+  then waits on the die-wide reset tree.
+
+A unit therefore leaves reset one cycle after the core reset ends. This is inside the ports' hold-off after a
+reset (the interface specification, section on reset), and the bench's mid-traffic reset runs and first-cycle
+accesses judge it.
+
+The flow timed scan_mode free at the synthesis and placement stages, where sign-off holds it at 0 in the
+functional mode, so the reset path through the reset synchronizers' scan bypass was synthesis's latest path
+and not sign-off's. The narrow layouts' functional view holds scan_mode at 0 from synthesis on, as sign-off
+does (``LZE_HOLD_SCAN_MODE``, read by the functional constraints). scan_en stays free, so repair still sees its
+fan-out and the chains' hold paths.
+
+Gates and the one-gate rule
+---------------------------
+
+The bank gates are written in the RTL through the clock gate wrapper, because synthesis keeps every register
+with its enable cell (the register policy that sign-off's register pairing needs) and infers no gates. Their
+test enable is scan_en, so shift opens every gate. Every bank gate instance is named ``u_bank_gate`` or
+``g_*.u_bank_gate`` so that the tree stage can tell it from a unit gate (``u_clock_gate`` in a lane,
+``u_gate`` in the packer), an SRAM gate and a skid gate.
+
+No clock path passes two gates, as in release 1.4. A bank gate inside a lane or the packer takes the unit's
+ungated clock, the net that feeds the unit gate, and ANDs the unit gate's enable into its own. The unit gate
+keeps the registers that have no enable of their own and the probability RAM. A bank whose enable arrives late
+at SS on placed timing keeps its multiplexer, or takes an enable registered a cycle earlier with the bench
+proving the function. The run record names those banks.
+
+Clock tree
+----------
+
+The released tree stage takes every register gate named after a lane for that lane's gate. It sizes it to
+ICGx4, moves it into the channel and wires it to the spine, which at some 500 bank gates would load the spine
+far worse than release 1.4's try with 33 pins (424 ps insertion, 125 ps skew). The narrow tree stage
+(``narrow/cts.patch`` on the low-power stage's copy) tells the gates apart by name:
+
+- unit gates (``u_clock_gate``, ``u_packer.u_gate``) stay on the spine as before;
+- SRAM gates (one SRAM clock pin and nothing else) and bank gates (``u_bank_gate``) of a lane pair hang on that
+  pair's gate buffer at the tap, with the ingress skids' and the packer's bank gates on the bank group buffer.
+  The tool builds a tree under each gate buffer with the gates as sinks, so the spine keeps its 18 pins;
+- each bank gate's own branch is a leaf tree built by the tool, and a bank branch that arrives early against
+  its unit gate's registers gets delay behind its gate, one BUFx4 a round, so that the delay toggles only
+  when the bank loads. The SRAM branches are leveled against their unit gate's branch as in release 1.4.
+
+The insertion limit is 380 ps and the skew limit 60 ps at SS, with every gated flop, SRAM clock pin and spare
+flop among the sinks. Release 1.4's extracted base gives the budget per level below (late arrivals at SS).
+A bank branch has a gate buffer, one or two tool levels to its gate, the ICGx1 and one leaf level, so it lands
+near the unit gate's registers and needs little leveling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Level
+     - Release 1.4 base (ps)
+     - Budget (ps)
+   * - Trunk and spine buffers (clock_root, clock_channel, clock_spine_centre)
+     - 127
+     - 130
+   * - Spine wire to the unit gates' clock pins
+     - 36 to 41
+     - 45
+   * - Unit gate (ICGx4)
+     - 29 to 33
+     - 35
+   * - Leaf levels under a unit gate
+     - 120 to 140
+     - 150
+   * - Gate buffer at the tap and tree to the bank gates (bank branches)
+     - 68 (ingress group buffer)
+     - 90
+   * - Bank gate (ICGx1) and its leaf level (bank branches)
+     - none
+     - 90
+   * - Latest sink
+     - 337.9
+     - 360
+
+The gate buffers and the tool's tree above the bank gates toggle in every cycle, as do the gates' own clock
+pins, so the tree stage reports their count and the power table's clock tree row counts them. The SRAM
+branches' buffers are copies of the lane tree's masters (BUFx12f to BUFx24) driving one pin each, and they
+toggle on every access. The stage sizes each of them for its one load where the leveling allows.
+
+Outline and pins
+----------------
+
+The row fixes the height at 192.780 um (core 188.46 um at the 2.16 um margin). The width follows from the
+specification's starting utilization of 57% for the base, within one point, at placement start. With the
+cell area at placement start A (cells with their scan twins, taps and the spare field) and the 24 SRAMs'
+33,707.5 um2, the core width is W = (A / 0.57 + 33,707.5) / 188.46 um, rounded up to whole sites of 0.054 um.
+The die must also stay within 282.5 um, so W is at most 278.154 um (5,151 sites, die 282.474 x 192.780 um,
+54,455 um2). Release 1.4's base (A = 11,258 um2) would be at 60.16% in that outline, so the gated netlist
+must take about 400 um2 out to come within the window's upper end of 58%.
+
+The SRAM tiers, the mirrored lane pairs and the central channel keep their order, and the logic columns
+between the pairs narrow. The power grid, the taps and the spare field are laid out again for the width, with
+release 1.3's rule (every logic cell within 25 um of a group, at most 80 um2 of spares). The drop shares the
+base's outline, so its utilization miss stands with the new figure.
+
+Pin contract. The match finder abuts the west edge, so the west pins keep their places exactly. The east pins
+keep their heights and order and move with the east edge. The ring and scan pins keep their order on the
+south edge, and core_clk stays at the southwest corner. Sign-off's frozen check holds the ports, the pin
+order and the pin shapes against the finished low-power base, with the east pins excepted because they move
+with the edge; the outline is not held. The floorplan check holds what the frozen check cannot: the die
+height, the west pins' places and the east pins' heights.
+
+Area ledger
+-----------
+
+The ledger at placement start is kept against the floorplan check's figure, by unit
+(``scripts/area_by_unit.py``, which compares two DEFs): multiplexers and inverters out, gates and ANDs in,
+resets out. Release 1.4's base starts with 11,257 um2 of cells, taps and spares (57.71% in its outline). In
+the widest narrow outline (core 278.154 um) it would be at 60.16%, so at least about 400 um2 must come out for
+58%. Gating every bank of four bits or more with a saving gives about 920 um2, and the dropped payload resets
+more, so the base should start under 57% at that width and the outline narrows further to bring it to 57%.
