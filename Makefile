@@ -10,6 +10,26 @@ GRADES := fast
 GRADE_PERIOD_NS_fast := 0.869
 # Low-power layouts (LP=1): the fast grade with the spare field again, built from ECO 2's patched copy with
 # power/rtl.patch on top (SRAM and bank clock gates) and with the tree stage of power/cts.patch
+# Narrow layouts (NARROW=1): the low-power layouts with bank clock gates (narrow/rtl.patch on the low-power copy), in
+# an outline of the row's height whose width follows from the starting utilization (narrow/settings.tcl), with the
+# tree stage of power/cts.patch and narrow/cts.patch and the functional view's scan_mode held at 0
+ifeq ($(NARROW),1)
+override GRADE := fast
+override SPARES := 1
+ifneq ($(filter 1,$(ECO2) $(LP)),)
+$(error NARROW=1, LP=1 and ECO2=1 are different builds; give one)
+endif
+GRADE_SRC := build/narrow/src
+BUILD ?= build/narrow/$(VARIANT)
+CHECKS ?= build/checks/narrow-$(VARIANT)
+GRADE_SETTINGS := narrow/settings.tcl
+NARROW_FILES := flow/grade_fast.tcl narrow/spare_map.tcl HOLD_SCAN_MODE=1
+CTS_SCRIPT := build/narrow/flow/cts.tcl
+ROUTE_ECO_SCRIPT := build/lp/flow/route_eco.tcl
+ROUTE_ECO_HOOKS := tools/wiring.tcl
+SYNTH_GOAL := area
+export LZE_HOLD_SCAN_MODE := 1
+endif
 ifeq ($(LP),1)
 override GRADE := fast
 override SPARES := 1
@@ -100,7 +120,7 @@ FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 include tools/tools.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS) \
-	$(SPARE_FILES)
+	$(SPARE_FILES) $(NARROW_FILES)
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 
 # Floorplan check
@@ -122,12 +142,15 @@ cts: $(BUILD)/cts/lze.odb
 route: $(BUILD)/route/lze.odb
 finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
+# A narrow layout keeps the row's height, the west pins' places and the east pins' heights of the finished low-power
+# base
+PIN_CONTRACT = $(if $(filter 1,$(NARROW)),--pin-contract build/lp/base/final/lze.def --die-height 192.78 --max-die-width 282.5)
 # A spare layout's groups must reach every logic cell of the finished layout
 SPARE_CHECK = $(if $(filter 1,$(SPARES) $(ECO2)),--spares --coverage-def $(BUILD)/final/lze.def)
 check: $(if $(filter 1,$(ECO2)),,$(PLACED_DEF)) $(if $(filter 1,$(SPARES) $(ECO2)),$(BUILD)/final/lze.odb)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 		--settings flow/settings.tcl --utilization $(UTILIZATION_$(VARIANT)) --variant $(VARIANT) $(addprefix --lef ,$(KIT_LEFS)) \
-		$(SPARE_CHECK)
+		$(SPARE_CHECK) $(PIN_CONTRACT)
 
 # Each stage reruns only when the hash of its inputs changes
 $(BUILD)/%/inputs.sha: FORCE
@@ -135,7 +158,7 @@ $(BUILD)/%/inputs.sha: FORCE
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
-	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL))
+	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) $(NARROW_FILES)
 $(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
 	$(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
@@ -266,6 +289,11 @@ $(BUILD)/synth/inputs.sha: build/lp/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
+ifeq ($(NARROW),1)
+$(BUILD)/synth/inputs.sha: build/narrow/src/applied
+$(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
+$(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
+endif
 
 # ECO 2: a copy of ECO 1's patched copy and the interface document with eco/eco2.patch applied, and the design
 # files of the ECO 2 revisions
@@ -301,6 +329,29 @@ $(LP_SRC)/applied: $(LP_SRC)/inputs.sha $(ECO2_SRC)/applied
 	for variant in base drop; do python3 scripts/eco_design.py $(LP_SRC)/designs/lze_$$variant.json $(LP_SRC) \
 		build/lp/designs/lze_lp_$$variant.json || exit 1; done
 	touch $@
+
+# Narrow copy: the low-power copy with narrow/rtl.patch applied (bank clock gates and the reset change), and its
+# design files. The bench, the model and the cases are ECO 2's, unchanged.
+NARROW_SRC := build/narrow/src
+NARROW_PATCH := narrow/rtl.patch
+.PHONY: narrow-src
+narrow-src: $(NARROW_SRC)/applied
+$(NARROW_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(NARROW_PATCH) scripts/eco_design.py
+$(NARROW_SRC)/applied: $(NARROW_SRC)/inputs.sha $(LP_SRC)/applied
+	cd $(NARROW_SRC) && rm -rf $(ECO_SOURCES) doc
+	cp -r $(addprefix $(LP_SRC)/,$(ECO_SOURCES) doc) $(NARROW_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(NARROW_SRC) < $(NARROW_PATCH) > $(NARROW_SRC)/patch.log \
+		|| { cat $(NARROW_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(NARROW_SRC)/designs/lze_$$variant.json $(NARROW_SRC) \
+		build/narrow/designs/lze_narrow_$$variant.json || exit 1; done
+	touch $@
+
+# The narrow tree stage: the low-power stage's copy with narrow/cts.patch applied
+build/narrow/flow/cts.tcl: build/lp/flow/cts.tcl narrow/cts.patch
+	mkdir -p $(@D)
+	cp build/lp/flow/cts.tcl $@
+	patch --no-backup-if-mismatch $@ < narrow/cts.patch > $(@D)/patch_cts.log || { cat $(@D)/patch_cts.log; rm -f $@; exit 1; }
 
 # The low-power tree and timing ECO stages: the released stage scripts with power/STAGE.patch applied to a copy
 build/lp/flow/%.tcl: flow/%.tcl power/%.patch
@@ -378,13 +429,13 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))
-GRADE_DESIGN = $(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json))
+GRADE_CONFIG = $(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))))
+GRADE_DESIGN = $(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
 	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \
 		--template signoff/lze_$(GRADE_CONFIG).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
-		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2) $(LP)),fast_)$(VARIANT).json \
+		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2) $(LP) $(NARROW)),fast_)$(VARIANT).json \
 		--config-out build/$(GRADE_CONFIG)/signoff/lze_$(GRADE_CONFIG)_$(VARIANT).toml
 endif
 
@@ -514,6 +565,10 @@ doc/spare_layout.png: build/spare/base/final.png build/spare/base/final/lze.def 
 doc/lp_layout.png: build/lp/base/final.png build/lp/base/final/lze.def scripts/gate_picture.py
 	python3 scripts/gate_picture.py --def build/lp/base/final/lze.def --image $< --output $@
 
+# The README's picture of the finished narrow base with its clock gates marked, bank gates in yellow
+doc/narrow_layout.png: build/narrow/base/final.png build/narrow/base/final/lze.def scripts/gate_picture.py
+	python3 scripts/gate_picture.py --bank-gates --def build/narrow/base/final/lze.def --image $< --output $@
+
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
 # make ECO=1 VARIANT=base CORE_PERIOD_NS=0.869 class-report
@@ -534,13 +589,30 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.4: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.3 and compares
-# their finished DEFs with their recorded MD5 sums, builds the low-power layout at four threads and compares it with
-# runs/lp.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS cores.
-# make signoff SIGNOFF_FLAGS=--record is the recording run.
+# Release 1.5: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.4 and compares
+# their finished DEFs with their recorded MD5 sums, builds the narrow layout at four threads and compares it with
+# runs/narrow.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
+# cores. make signoff SIGNOFF_FLAGS=--record is the recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/narrow-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_narrow.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_narrow.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/narrow-*.md5 > /dev/null 2>&1; then cat build/release/narrow-base.md5 build/release/narrow-drop.md5 \
+		> build/release/narrow.md5; echo "make signoff: narrow DEF MD5s recorded in build/release/narrow.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.4: both revisions side by side from a clean build, as released in run r17. Each rebuilds releases 1.0 to 1.3 and compares
+# their finished DEFs with their recorded MD5 sums, builds the low-power layout at four threads and compares it with
+# runs/lp.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS cores.
+# make signoff-1.4 SIGNOFF_FLAGS=--record was its recording run.
+.PHONY: signoff-1.4
+signoff-1.4:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/lp-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src lp-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_lp.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \

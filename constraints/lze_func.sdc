@@ -17,6 +17,11 @@ if {![info exists ::env(LZE_FREE_TEST)]} {
     # node's scan enables cross no clock domain. The layout stages leave it free and must not close
     # them to the crossing bound.
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
+    # The narrow layouts hold scan_mode at 0 here as sign-off does, so that synthesis and placement do not
+    # take the reset path through the scan bypass for their latest path. scan_en stays free.
+    if {[info exists ::env(LZE_HOLD_SCAN_MODE)] && $::env(LZE_HOLD_SCAN_MODE) eq "1"} {
+        set_case_analysis 0 [get_ports scan_mode]
+    }
 }
 
 source constraints/lze_common.sdc
