@@ -1,7 +1,9 @@
 # Dense spare groups: each goes to the centre of its unit's cells after global placement, in two rows, and is
 # legalized by the detailed placement that follows.
 
-source flow/spare_map.tcl
+# Group map, the released one unless the settings name another in spare_map
+if {![info exists spare_map]} { set spare_map flow/spare_map.tcl }
+source $spare_map
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {round(0.27 * $dbu)}]

@@ -3,7 +3,9 @@
 # Combinational spares and ties are dont_touch, so that repair leaves them alone. Spare flops are not, because
 # the tree builder refuses a dont_touch sink; they hang on core_clk with D tied low and QN open.
 
-source flow/spare_map.tcl
+# Group map, the released one unless the settings name another in spare_map
+if {![info exists spare_map]} { set spare_map flow/spare_map.tcl }
+source $spare_map
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

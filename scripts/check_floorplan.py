@@ -60,7 +60,9 @@ class Def:
                                          place.group(3))
             else:
                 self.components[name] = (master, None, None, None)
+        self.die_dbu = die
         self.pins = {}
+        self.pin_shapes = {}
         for block in self.section(text, "PINS").split(";"):
             name = re.search(r"- (\S+) \+ NET", block)
             layer = re.search(r"\+ LAYER (\w+)", block)
@@ -68,6 +70,10 @@ class Def:
             if name and layer and place:
                 self.pins[name.group(1)] = (layer.group(1), int(place.group(1)) / self.dbu,
                                             int(place.group(2)) / self.dbu)
+                shapes = tuple((layer, *map(int, corners)) for layer, *corners in re.findall(
+                    r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", block))
+                status = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", block)
+                self.pin_shapes[name.group(1)] = (shapes, int(status.group(1)), int(status.group(2)), status.group(3))
         self.nets = {}
         for block in self.section(text, "NETS").split(";"):
             name = re.search(r"- (\S+)", block)
@@ -115,6 +121,63 @@ def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def pin_place(design, name):
+    if name not in design.pin_shapes:
+        return "not placed"
+    shapes, x, y, orient = design.pin_shapes[name]
+    rects = " ".join(f"{layer} ({' '.join(f'{value / design.dbu:.3f}' for value in corners)})"
+                     for layer, *corners in shapes)
+    return f"at ({x / design.dbu:.3f}, {y / design.dbu:.3f}) {orient}, {rects}"
+
+
+def pin_contract(layout, base, height, max_width):
+    """Faults of a narrow outline against the finished layout whose west and east pins it keeps."""
+    faults = []
+    width = layout.die[2] - layout.die[0]
+    if abs(layout.die[3] - layout.die[1] - height) > 0.5 / layout.dbu:
+        faults.append(f"die height is {layout.die[3] - layout.die[1]:.3f} um, not {height:.3f}")
+    if width > max_width + 0.5 / layout.dbu:
+        faults.append(f"die width is {width:.3f} um, over {max_width:g}")
+    if layout.dbu != base.dbu:
+        return faults + [f"pin contract: {layout.dbu} units a micron, the contract's layout has {base.dbu}"], 0, 0
+
+    # Edges as the contract's layout has them
+    signal = {name for name in base.pin_shapes if name not in ("VDD", "VSS")}
+    now = {name for name in layout.pin_shapes if name not in ("VDD", "VSS")}
+    if signal != now:
+        faults.append(f"pin contract: {len(signal - now)} pins missing (e.g. {sorted(signal - now)[:1]}), "
+                      f"{len(now - signal)} new (e.g. {sorted(now - signal)[:1]})")
+    west = sorted(name for name in signal if abs(base.pin_shapes[name][1] - base.die_dbu[0]) < base.dbu)
+    east = sorted(name for name in signal if abs(base.pin_shapes[name][1] - base.die_dbu[2]) < base.dbu)
+    if not west or not east:
+        return faults + ["pin contract: the contract's layout has no west or no east pins"], 0, 0
+
+    # West pins: layer, place and shape exactly
+    for name in west:
+        if layout.pin_shapes.get(name) != base.pin_shapes[name]:
+            faults.append(f"west pin {name} is {pin_place(layout, name)}, the contract's layout has it "
+                          f"{pin_place(base, name)}")
+
+    # East pins: layer, shape and height, outer side on the die's east edge, same order
+    for name in east:
+        if name not in layout.pin_shapes:
+            continue
+        shapes, x, y, orient = layout.pin_shapes[name]
+        base_shapes, _, base_y, base_orient = base.pin_shapes[name]
+        if (shapes, y, orient) != (base_shapes, base_y, base_orient):
+            faults.append(f"east pin {name} is {pin_place(layout, name)}, the contract's layout has it "
+                          f"{pin_place(base, name)}")
+        outer = x + max((shape[3] for shape in shapes), default=0)
+        if outer != layout.die_dbu[2]:
+            faults.append(f"east pin {name} ends at x {outer / layout.dbu:.3f}, the die at "
+                          f"{layout.die_dbu[2] / layout.dbu:.3f}")
+    present = [name for name in east if name in layout.pin_shapes]
+    south_to_north = [sorted(present, key=lambda name: design.pin_shapes[name][2]) for design in (layout, base)]
+    if south_to_north[0] != south_to_north[1]:
+        faults.append("east pins are in another order from south to north")
+    return faults, len(west), len(east)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -133,6 +196,11 @@ def main():
                         help="largest distance (Manhattan, um) from a logic cell to its nearest spare group")
     parser.add_argument("--spare-budget", type=float, default=80.0, help="largest spare area in um2")
     parser.add_argument("--coverage-def", help="layout whose logic cells the spare groups must reach (default --def)")
+    parser.add_argument("--pin-contract", metavar="DEF",
+                        help="finished layout whose west pins stay in place and whose east pins keep their heights "
+                        "and order on the east edge; the die's height and width limit then stand for the 3:2 outline")
+    parser.add_argument("--die-height", type=float, default=192.78, help="die height in um under --pin-contract")
+    parser.add_argument("--max-die-width", type=float, default=282.5, help="die width limit in um under --pin-contract")
     args = parser.parse_args()
 
     faults = []
@@ -177,7 +245,14 @@ def main():
         else:
             faults.append(message)
     ratio = (die_ux - die_lx) / (die_uy - die_ly)
-    if abs(ratio - 1.5) > 0.02:
+    if args.pin_contract:
+        contract_faults, west_count, east_count = pin_contract(layout, Def(args.pin_contract), args.die_height,
+                                                               args.max_die_width)
+        faults += contract_faults
+        print(f"check_floorplan: pin contract against {args.pin_contract}: die {die_ux - die_lx:.3f} x "
+              f"{die_uy - die_ly:.3f} um (height {args.die_height:g}, width at most {args.max_die_width:g}), "
+              f"{west_count} west and {east_count} east pins, {len(contract_faults)} faults")
+    elif abs(ratio - 1.5) > 0.02:
         faults.append(f"outline is {die_ux - die_lx:.2f} x {die_uy - die_ly:.2f} um, not 3:2")
 
     # SRAMs: count, halos, orientation
