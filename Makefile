@@ -23,6 +23,7 @@ GRADE_SRC := build/narrow/src
 BUILD ?= build/narrow/$(VARIANT)
 CHECKS ?= build/checks/narrow-$(VARIANT)
 GRADE_SETTINGS := narrow/settings.tcl
+NARROW_SYNTH := HOLD_SCAN_MODE=1
 NARROW_FILES := flow/grade_fast.tcl narrow/spare_map.tcl HOLD_SCAN_MODE=1
 CTS_SCRIPT := build/narrow/flow/cts.tcl
 ROUTE_ECO_SCRIPT := build/lp/flow/route_eco.tcl
@@ -158,7 +159,7 @@ $(BUILD)/%/inputs.sha: FORCE
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
-	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) $(NARROW_FILES)
+	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) $(NARROW_SYNTH)
 $(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
 	$(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
