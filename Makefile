@@ -538,6 +538,19 @@ access-check: $(GRADE_SRC)/applied
 		[ $$status -eq 0 ] && grep -q '^ACCESS PASS' $(CHECKS)/access/sim.log || \
 		{ tail -5 $(CHECKS)/access/sim.log; echo "access-check: FAIL (exit $$status)"; exit 1; }
 
+# Clock gates of the narrow copy in the bench's workload run: every gate passes an edge exactly in its open cycles,
+# the unit gates close between chunks, and the bench passes. The table gives each gate's idle share.
+.PHONY: gate-check
+gate-check: $(GRADE_SRC)/applied
+	@mkdir -p $(CHECKS)/gates
+	@printf '%s\n' $(RTL) $(TESTBENCHES)/fakeram_256x128.sv $(TESTBENCHES)/models/ICGx1_ASAP7_75t_R.sv \
+		$(TESTBENCHES)/lze_tb.sv narrow/lze_gate_tb.sv > $(CHECKS)/gates/files.f
+	@$(call simulate,$(CHECKS)/gates/files.f,lze_gate_tb) +test=workload +cases=$(GRADE_SRC)/tests/cases/ \
+		+gate_table=$(CHECKS)/gates/gates.csv $(if $(filter 1,$(NARROW)),+bank_gates) > $(CHECKS)/gates/sim.log 2>&1; \
+		status=$$?; grep '^GATES' $(CHECKS)/gates/sim.log; \
+		[ $$status -eq 0 ] && grep -q '^GATES PASS' $(CHECKS)/gates/sim.log || \
+		{ tail -5 $(CHECKS)/gates/sim.log; echo "gate-check: FAIL (exit $$status)"; exit 1; }
+
 # Four-state check that no control output is unknown after each reset
 .PHONY: xcheck
 xcheck:

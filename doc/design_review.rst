@@ -6,7 +6,7 @@ The plan was checked before design work by working concrete cases through it, an
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
 against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
-P4). Tests are named by their
+P4), and the plan of release 1.5, clock gating and a narrower outline (N1 to N4). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -289,3 +289,43 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        against its lane's registers with buffers behind the gate, which toggle only on an access.
      - The tree stage's log (one line a RAM with its buffers, arrival and lane mean) and the clock report with
        the SRAM clock pins' arrivals (runs r16 and r17)
+   * - N1
+     - The tree stage takes every gate named after a lane for that lane's gate, sizes it to ICGx4, clamps it into
+       the channel and wires it to the spine. Some 550 bank gates would make about 570 spine pins, where 33 gave
+       424 ps insertion and 125 ps skew. A bank of about 16 bits is one level behind its gate where the unit
+       gate's registers are about three, so the bank branches arrive early, and delay ahead of a gate toggles
+       every cycle.
+     - high
+     - The narrow tree stage (``narrow/cts.patch``) tells bank gates by name, hangs them with the SRAM gates on
+       their pair's gate buffer under a tool-built tree, so the spine keeps 18 pins, and levels bank branches
+       behind their gates. Banks whose spread registers the tree cannot reach within the insertion limit keep
+       their multiplexers.
+     - The tree stage's log (gates by kind, spine pins, tree buffers above the gates, leveling per branch), the
+       clock report with every gated sink (``make NARROW=1 clocks``) and the power table's clock tree row
+       beside release 1.4's (run record of release 1.5)
+   * - N2
+     - 529 of the 556 banks have the synchronized core reset in their hold condition, so the reset joins nearly
+       every gate's enable, which must settle at the gate's clock pin 70 to 110 ps before the bank's D pins.
+       The flow also timed scan_mode free where sign-off holds it at 0.
+     - medium
+     - Payload registers qualified by a valid bit, a count or a pointer drop their reset. Each lane and the
+       packer take their resets and gate enables from a register of their own on the ungated clock, and leave
+       reset a cycle later, inside the hold-off. The functional view holds scan_mode at 0 from synthesis on.
+     - The four-state reset check, the bench's core_reset, ring_reset and first-cycle runs, and sign-off's
+       gating setup items with the worst bank gate named (run record of release 1.5)
+   * - N3
+     - The low-power configurations freeze ports, pins, pin order and outline. A die at most 282.5 um wide moves
+       the east edge and all 147 east pins, so a copied configuration fails the frozen check.
+     - medium
+     - The narrow configurations keep ports, pin order and pin shapes except the pins that move with the east
+       edge and the south column, with the reason. The floorplan check holds the height, the west pins' places
+       and the east pins' heights.
+     - Sign-off's frozen item on both narrow layouts, and the floorplan check's pin contract, seen to fail on a
+       moved west pin (run record of release 1.5)
+   * - N4
+     - Each bank gate in a lane or the packer needs an AND2 for the unit's enable beside its ICGx1, so a gate
+       costs about three multiplexers, and small banks with a reset lose area.
+     - low
+     - The per-bank ledger counts the ANDs, and banks are chosen from it rather than by width.
+     - The bank census (``scripts/bank_census.py``) and the area ledger by unit at placement start
+       (``scripts/area_by_unit.py``) in the run record of release 1.5
