@@ -54,6 +54,18 @@ function_group() {
             --only lock,design,bench -j 4 --out build/signoff/ci-function-eco2-$variant
     done
 
+    check narrow-status-wrap make NARROW=1 status-wrap
+    check narrow-access make NARROW=1 access-check
+    check narrow-reset-x make NARROW=1 xcheck
+    check narrow-gates make NARROW=1 gate-check
+    check narrow-mutant-tests make NARROW=1 mutant-tests
+    check lp-mutant-tests make LP=1 mutant-tests
+    for variant in base drop; do
+        check narrow-config-$variant make NARROW=1 VARIANT=$variant grade-config
+        check narrow-function-$variant signoff run build/narrow/signoff/lze_narrow_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-narrow-$variant
+    done
+
     check lp-status-wrap make LP=1 status-wrap
     check lp-access make LP=1 access-check
     check lp-reset-x make LP=1 xcheck
@@ -66,7 +78,21 @@ function_group() {
 
 # The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
 # checks of both layouts
-spare_flow_group() {
+spare_narrow_flow_group() {
+    narrow="NARROW=1 VARIANT=base"
+    check narrow-flow-base make $narrow THREADS=4 finish
+    check narrow-md5-base python3 scripts/check_md5.py --record runs/narrow.md5 --revision base \
+        --file build/narrow/base/final/lze.def --what "narrow layout base"
+    check narrow-flow-results-base python3 scripts/check_flow.py --variant base --build build/narrow \
+        --route-log build/narrow/base/route_eco/route_eco.log
+    check narrow-clocks-base make $narrow clocks
+    check narrow-vt-base make $narrow vt
+    check narrow-floorplan-base make $narrow check
+    check narrow-scan-base make $narrow scan-check
+    check narrow-equiv-base make $narrow equiv
+}
+
+flow_group() {
     spare="GRADE=fast SPARES=1 VARIANT=base"
     eco2="GRADE=fast ECO2=1 VARIANT=base"
     check spare-flow-base make $spare THREADS=4 finish
@@ -136,6 +162,8 @@ flow_group() {
     fast_flow_pid=$!
     lp_flow_group > $results/lp_flow.out 2>&1 &
     lp_flow_pid=$!
+    narrow_flow_group > $results/narrow_flow.out 2>&1 &
+    narrow_flow_pid=$!
     spare_flow_group > $results/spare_flow.out 2>&1 &
     spare_flow_pid=$!
     for variant in base drop; do
@@ -161,14 +189,16 @@ flow_group() {
         check scan-$variant make VARIANT=$variant scan-check
         check equiv-$variant make VARIANT=$variant equiv
     done
-    wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid
-    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out
+    wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid $narrow_flow_pid
+    cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out \
+        $results/narrow_flow.out
 }
 
-# The patched copies of the ECO 1 and ECO 2 revisions and the low-power copy, which both groups read
+# The patched copies of the ECO 1 and ECO 2 revisions, the low-power and the narrow copy, which both groups read
 check eco-src make eco-src
 check eco2-src make eco2-src
 check lp-src make lp-src
+check narrow-src make narrow-src
 function_group > $results/function.out 2>&1 &
 function_pid=$!
 flow_group
