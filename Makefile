@@ -593,6 +593,14 @@ class-report:
 		> $(BUILD)/final/class_report.log 2>&1 || { tail -20 $(BUILD)/final/class_report.log; echo "class-report: FAIL"; exit 1; }
 	cat $(BUILD)/final/class_paths_$(CORE_PERIOD_NS).rpt
 
+# Enable setup and hold at every clock gate of the finished layout, worst of each kind
+.PHONY: gate-report
+gate-report:
+	test -f $(BUILD)/final/lze.odb -a -f $(BUILD)/final/lze.spef || { echo "gate-report: FAIL (no finished layout in $(BUILD))"; exit 1; }
+	FINAL_DIR=$(BUILD)/final OUTPUT=$(BUILD)/final/gates.rpt $(LAYOUT) flow/gate_report.tcl \
+		> $(BUILD)/final/gate_report.log 2>&1 || { tail -20 $(BUILD)/final/gate_report.log; echo "gate-report: FAIL"; exit 1; }
+	cat $(BUILD)/final/gates.rpt
+
 # Threshold mix of the finished netlist against the SLVT limit
 .PHONY: vt
 vt:

@@ -604,3 +604,183 @@ mode.
 
 Timing at sign-off: setup at SS +40.2 ps (base) and +37.6 ps (drop) in the functional mode, +624.6 and +564.2 ps
 in shift; hold at FF +13.9 and +11.2 ps. Port budgets are release 1.2's.
+
+Narrow layouts (release 1.5)
+============================
+
+Release 1.5 is the low-power grade built again for the controller's next revision, whose engines' row takes
+one more block in the same die and power budget: both revisions (lze-narrow-base, lze-narrow-drop) at 1.15 GHz
+with release 1.4's function, SRAM and skid gates and release 1.3's spare field, 344 bank clock gates in place of
+load-enable multiplexers, and an outline of the row's height that is 7.668 um narrower. Figures here are from
+the recording run r18, and the release run r19 rebuilt the same DEFs.
+
+Views: ``make NARROW=1 VARIANT=base views`` (or ``drop``) writes the hand-off views of the new outline (GDS,
+LEF, netlist, SPEF, the SDC of each mode and Liberty of each corner) to ``build/narrow/VARIANT/views/``.
+
+Outline and pins
+----------------
+
+The die is 279.018 x 192.780 um (53,789 um2), against 286.686 x 192.780 um in releases 1.1 to 1.4. The core is
+274.698 x 188.46 um at the same 2.16 um margin. The SRAM tiers, the mirrored lane pairs and the central channel
+keep their order, and the logic columns between the pairs are narrower. The supply straps on M9 keep their
+pitch from the west edge, so the east end has one strap fewer on each supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Pins
+     - Count
+     - Against release 1.4
+   * - West: raw_*, tok_*
+     - 227
+     - Unchanged: layer, shape and place
+   * - core_clk
+     - 1
+     - Unchanged, at the southwest corner
+   * - East: out_*
+     - 147
+     - 7.668 um west with the east edge; heights, layers, shapes and order unchanged
+   * - South: ring_*, core_rst_n, ring_rst_n, scan_*
+     - 55
+     - 3.17 to 3.20 um west with the south logic column they are centred in, order unchanged; 15 change
+       between M5 and M7
+
+A controller that places two copies side by side moves the east neighbour's abutment by the width change and
+routes the south ring and scan nets to the new places.
+
+Registers for firmware
+----------------------
+
+Firmware sees release 1.3's registers, as on release 1.4: ECO (0x06) reads 2, and every address, snapshot field
+and port is unchanged.
+
+Reset
+-----
+
+Each lane and the packer register the synchronized core reset once on their ungated clock and reset from that
+register, so they leave reset one cycle after the core, after the third core_clk edge and inside the ports'
+hold-off (interface specification, section Core reset). The packer's output skid keeps the core reset, so
+out_tvalid falls as before. Registers that a valid bit, a count or a pointer qualifies (FIFO and queue entries,
+token fields) no longer reset. None of them is visible at a port before it is written.
+
+Clock gates
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Gate (ICG cell)
+     - Count
+     - Enable
+     - Clocks
+   * - ``g_lane[N].u_lane.u_clock_gate.u_cell``, ``u_packer.u_gate.u_cell`` (ICGx4, SLVT)
+     - 9
+     - unit busy, as before
+     - the registers without an enable of their own, the probability RAM
+   * - ``g_lane[N].u_lane.u_raw_clock_gate.u_cell``, ``u_coded_clock_gate.u_cell`` (ICGx2, SLVT)
+     - 16
+     - unit enable AND RAM access
+     - one SRAM clock pin through its own buffer
+   * - ``u_ingress.u_*_skid.g_banks.u_*_gate.u_cell`` (ICGx4, SLVT)
+     - 4
+     - the entry's load
+     - 146 or 69 skid data registers
+   * - ``g_lane[N].u_lane.*u_bank_gate*.u_cell`` (ICGx1, SLVT)
+     - 344
+     - unit enable AND the bank's load
+     - 8 to 46 registers: token queue entries (8 a lane), the sequencer's FIFO entries (10) and token fields
+       (3), the byte unit's shift FIFO entries (4), word bytes (16) and run byte, the token check's token fields
+
+No clock path passes two gates. Each bank and SRAM gate takes the lane's ungated clock through its pair's gate
+buffer at the spine tap and a short tree in the channel. Clock arrivals at SS on the extracted layouts
+(``make NARROW=1 clocks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock at SS
+     - Narrow base
+     - Narrow drop
+   * - core_clk earliest, latest (ps)
+     - 306.7, 362.8
+     - 304.0, 356.0
+   * - core_clk skew (ps)
+     - 56.1
+     - 52.0
+   * - Gated raw and coded RAM clock pins (ps)
+     - 315.9 to 351.9
+     - 310.9 to 348.1
+   * - Bank registers, mean (ps)
+     - 331.3
+     - 330.0
+   * - ring_clk earliest, latest (ps)
+     - 84.5, 86.2
+     - 86.5, 89.8
+
+The insertion is 24.9 ps later (base) and 4.3 ps later (drop) than release 1.4's, so a controller that swaps
+releases rebalances the core_clk pin by that much.
+
+Power
+-----
+
+The sign-off command's power check, on the workload run at TT with the whole run and core_clk at 0.869 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part (mW)
+     - Release 1.4 base
+     - Narrow base
+     - Release 1.4 drop
+     - Narrow drop
+   * - SRAMs, fixed (4 mW each)
+     - 96.00
+     - 96.00
+     - 96.00
+     - 96.00
+   * - SRAMs, dynamic
+     - 27.94
+     - 27.97
+     - 27.91
+     - 27.90
+   * - Flops
+     - 18.54
+     - 9.94
+     - 18.98
+     - 10.36
+   * - Clock tree
+     - 10.89
+     - 8.96
+     - 10.49
+     - 9.76
+   * - Logic
+     - 7.36
+     - 7.32
+     - 7.15
+     - 7.30
+   * - Leakage
+     - 3.26
+     - 3.35
+     - 3.26
+     - 3.35
+   * - Total
+     - 163.98
+     - 153.54
+     - 163.78
+     - 154.67
+
+The bank registers' clock pins toggle only when their bank loads (98.3% of the bank gates' cycles are closed
+on average in the workload run, ``make NARROW=1 gate-check``), so the flops' power follows the traffic as the
+SRAMs' does. The clock tree's row includes what runs in every cycle for the gates: their own clock pins
+(0.29 mW) and the 40 buffers of the trees above them (1.00 mW, base).
+
+Test
+----
+
+Every gate's test enable is on scan_en, so shift opens every gate and every bank register takes every shift
+clock. The 16 chains keep their make-up; ``make NARROW=1 scan-check`` shifts all 16 through the finished
+netlist. In capture, a bank takes a clock edge only when it loads, as in the functional mode.

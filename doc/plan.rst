@@ -1381,13 +1381,26 @@ AND is counted, so banks are chosen from this ledger rather than by width. 536 o
 or more save area when gated, and 20 do not (most of them 4 to 11 bits with the reset kept, or counters
 whose load term also reads their own output).
 
-We gate the banks that save area and are idle most of the time: every entry of the token queue and of the
-lane FIFOs, and the wide load-enable banks of the byte unit, the sequencer, the lane top, the token check and
-the packer. Their payload banks drop the reset as well (see Resets), which frees the reset AND too. The range
-coder's normalization registers and the probability row load in about half the cycles, their enables are the
-latest decodes of the lane, and they save little, so they keep their multiplexers. Banks of fewer than four
-bits keep theirs. The run record lists the banks gated by unit, from the RTL's gates and from the gate check's
-idle shares in the workload run.
+We gate the banks that save area, are idle most of the time and stay within one lane: every entry of the token
+queue and of the lane FIFOs (command, literal, byte and decision FIFOs, the byte unit's shift FIFO), the byte
+unit's word bytes and run byte, the sequencer's token fields, fetch_rep0 and fetch_current, and the token check's
+token fields. That is 43 gates and 837 bits a lane, 344 gates and 6,696 bits in all. Their payload registers
+drop the reset as well (see Resets), which frees the reset AND too. Three enables load a little more often than
+the bank needs (a FIFO entry may take a write that is never read), so that a late term stays out of the gate's
+enable.
+
+These stay on their multiplexers:
+
+- the range coder's normalization registers and the probability row, which load in about half the cycles and
+  have the lane's latest enables;
+- the token check's position and rep registers, whose enable holds the late violation term, and registers
+  loaded under several conditions;
+- the packer's data queue, records, pending bytes and output skid, and each lane's pack_data (2,602 bits of
+  128 to 145 a bank). Their registers spread over both tiers or most of the packer's column, and a trial tree
+  on the placed base brought them to 375 to 448 ps against the 380 ps insertion limit;
+- banks of fewer than four bits.
+
+The gate check gives each gate's idle share in the workload run, and the run record lists the banks by unit.
 
 Power estimate
 --------------
@@ -1422,7 +1435,8 @@ bank loads.
      - 10 to 12
      -
 
-That puts the base near 153 mW against the 160 mW goal. The run record counts both sides from the power
+That puts the base near 153 mW against the 160 mW goal. The banks chosen below hold 6,696 of these bits, which
+gives about 11 mW saved and 1.3 mW spent, near 154 mW. The run record counts both sides from the power
 check's instance figures (``scripts/power_table.py``), with the flops and clock tree rows beside release
 1.4's.
 
@@ -1477,9 +1491,10 @@ far worse than release 1.4's try with 33 pins (424 ps insertion, 125 ps skew). T
 (``narrow/cts.patch`` on the low-power stage's copy) tells the gates apart by name:
 
 - unit gates (``u_clock_gate``, ``u_packer.u_gate``) stay on the spine as before;
-- SRAM gates (one SRAM clock pin and nothing else) and bank gates (``u_bank_gate``) of a lane pair hang on that
-  pair's gate buffer at the tap, with the ingress skids' and the packer's bank gates on the bank group buffer.
-  The tool builds a tree under each gate buffer with the gates as sinks, so the spine keeps its 18 pins;
+- SRAM gates (one SRAM clock pin and nothing else) and bank gates (``u_bank_gate``) of a lane pair stand in the
+  channel above or below their registers and hang on that pair's gate buffer at the tap. The tool builds a
+  tree under each gate buffer with the gates as sinks, so the spine keeps its 18 pins, and the long wires are
+  on the gated side;
 - each bank gate's own branch is a leaf tree built by the tool, and a bank branch that arrives early against
   its unit gate's registers gets delay behind its gate, one BUFx4 a round, so that the delay toggles only
   when the bank loads. The SRAM branches are leveled against their unit gate's branch as in release 1.4.
@@ -1519,9 +1534,11 @@ near the unit gate's registers and needs little leveling.
      - 360
 
 The gate buffers and the tool's tree above the bank gates toggle in every cycle, as do the gates' own clock
-pins, so the tree stage reports their count and the power table's clock tree row counts them. The SRAM
-branches' buffers are copies of the lane tree's masters (BUFx12f to BUFx24) driving one pin each, and they
-toggle on every access. The stage sizes each of them for its one load where the leveling allows.
+pins, so the tree stage reports their count and the power table's clock tree row counts them. In release 1.4
+the SRAM branches' buffers were copies of the lane tree's masters (BUFx12f to BUFx24) driving one pin each.
+Since the SRAM gate now stands a tree level below the spine, each SRAM takes its own BUFx16f alone behind its
+gate, and the leveling adds BUFx4 where the branch is early. Every leveling step is half a buffer (14 ps), since
+the bank branches leave less of the skew limit.
 
 Outline and pins
 ----------------
@@ -1555,3 +1572,6 @@ resets out. Release 1.4's base starts with 11,257 um2 of cells, taps and spares 
 the widest narrow outline (core 278.154 um) it would be at 60.16%, so at least about 400 um2 must come out for
 58%. Gating every bank of four bits or more with a saving gives about 920 um2, and the dropped payload resets
 more, so the base should start under 57% at that width and the outline narrows further to bring it to 57%.
+With the chosen banks the gated base starts with 10,294 um2 (-963 um2, most of it the token queue's 462 um2 and
+the lane FIFOs' 272 um2). At 57% that gives a core of 274.698 um (5,087 sites) and a die of 279.018 x
+192.780 um, 53,789 um2; the base starts at 56.99% and the drop at 58.02%.
