@@ -119,6 +119,7 @@ PLACED_DEF ?= $(BUILD)/place/lze.def
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
 
 include tools/tools.mk
+include tests/checks.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS) \
 	$(SPARE_FILES) $(NARROW_FILES)

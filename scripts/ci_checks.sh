@@ -59,7 +59,10 @@ function_group() {
     check narrow-reset-x make NARROW=1 xcheck
     check narrow-gates make NARROW=1 gate-check
     check narrow-mutant-tests make NARROW=1 mutant-tests
+    check narrow-load-done make NARROW=1 load-done-proof
+    check lp-gates make LP=1 gate-check
     check lp-mutant-tests make LP=1 mutant-tests
+    check lp-mutant-proofs make LP=1 mutant-proofs
     for variant in base drop; do
         check narrow-config-$variant make NARROW=1 VARIANT=$variant grade-config
         check narrow-function-$variant signoff run build/narrow/signoff/lze_narrow_$variant.toml \
@@ -87,7 +90,6 @@ spare_narrow_flow_group() {
         --route-log build/narrow/base/route_eco/route_eco.log
     check narrow-clocks-base make $narrow clocks
     check narrow-vt-base make $narrow vt
-    check narrow-floorplan-base make $narrow check
     check narrow-scan-base make $narrow scan-check
     check narrow-equiv-base make $narrow equiv
 }
@@ -190,6 +192,8 @@ flow_group() {
         check equiv-$variant make VARIANT=$variant equiv
     done
     wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid $narrow_flow_pid
+    # The narrow base's pin contract reads the finished low-power base
+    check narrow-floorplan-base make NARROW=1 VARIANT=base check
     cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out \
         $results/narrow_flow.out
 }

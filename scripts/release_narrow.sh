@@ -90,7 +90,6 @@ step narrow-flow-results python3 scripts/check_flow.py --variant $variant --buil
     --route-log build/narrow/$variant/route_eco/route_eco.log
 step narrow-clocks make $narrow clocks
 step narrow-vt make $narrow vt
-step narrow-floorplan make $narrow check
 step narrow-scan make $narrow THREADS=$threads scan-check
 step narrow-equiv make $narrow THREADS=$threads equiv
 step narrow-reset-x make $narrow THREADS=$threads xcheck
@@ -103,6 +102,8 @@ step narrow-config make $narrow grade-config
 # so both also wait for the base's release 1.4 build.
 wait $released_spare_pid || status=1
 for wait in $(seq 1 360); do [ -f build/release/lp-base.released ] && break; sleep 10; done
+# The pin contract reads release 1.4's finished base
+step narrow-floorplan make $narrow check
 if [ "$(cat build/release/lp-base.released 2>/dev/null)" != pass ]; then
     echo "FAIL $variant signoff: release 1.4's finished base is not built and checked"
     status=1
