@@ -139,6 +139,34 @@ lze-lp-drop,setup_slack_ns,0.037639
 lze-lp-drop,synth_cells,70411
 lze-lp-drop,timed_endpoints,69130
 lze-lp-drop,wire_length_um,727441
+lze-narrow-base,bench_lane_chunk_cycles,74296
+lze-narrow-base,cell_area_um2,12133
+lze-narrow-base,core_area_um2,51769.6
+lze-narrow-base,die_area_um2,53789.1
+lze-narrow-base,excepted_endpoints,438
+lze-narrow-base,exceptions,10
+lze-narrow-base,hold_slack_ns,0.009604
+lze-narrow-base,max_delays_ns,0.869
+lze-narrow-base,period_ns,0.869
+lze-narrow-base,power_mw,153.545
+lze-narrow-base,setup_slack_ns,0.04596
+lze-narrow-base,synth_cells,57291
+lze-narrow-base,timed_endpoints,68703
+lze-narrow-base,wire_length_um,708779
+lze-narrow-drop,bench_lane_chunk_cycles,74296
+lze-narrow-drop,cell_area_um2,12309.5
+lze-narrow-drop,core_area_um2,51769.6
+lze-narrow-drop,die_area_um2,53789.1
+lze-narrow-drop,excepted_endpoints,438
+lze-narrow-drop,exceptions,10
+lze-narrow-drop,hold_slack_ns,0.013903
+lze-narrow-drop,max_delays_ns,0.869
+lze-narrow-drop,period_ns,0.869
+lze-narrow-drop,power_mw,154.669
+lze-narrow-drop,setup_slack_ns,0.026935
+lze-narrow-drop,synth_cells,58138
+lze-narrow-drop,timed_endpoints,69855
+lze-narrow-drop,wire_length_um,705696
 lze-spare-base,bench_lane_chunk_cycles,74296
 lze-spare-base,cell_area_um2,12593.4
 lze-spare-base,core_area_um2,53214.7
