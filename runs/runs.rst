@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
-in functional mode, in ps; the fast grade's rows (r12 to r17) at core_clk 0.869 ns, the others at 0.952 ns.
+in functional mode, in ps; the fast grade's rows (r12 to r19) at core_clk 0.869 ns, the others at 0.952 ns.
 Each run has a record beside this table.
 
 .. list-table::
@@ -348,3 +348,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,855 cells, 55,267 die
+   * - r18
+     - 4c25027
+     - narrow base
+     - recording sign-off, PASS (the floorplan check ran before its reference, run again by hand)
+     - +46.0 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,133 cells, 53,789 die
+   * - r18
+     - 4c25027
+     - narrow drop
+     - recording sign-off, PASS (the floorplan check ran before its reference, run again by hand)
+     - +26.9 (sign-off)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 12,309 cells, 53,789 die

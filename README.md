@@ -7,14 +7,90 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Finished low-power base layout with its clock gates marked](doc/lp_layout.png)
+![Finished narrow base layout with its clock gates marked](doc/narrow_layout.png)
 
-The picture is the finished low-power base of release 1.4 (recording run r16, the same DEF as release run r17):
-SRAMs in green, two tiers of four lanes around the central channel, the 16 SRAM clock gates marked in cyan and
-the lane, packer and skid bank gates in red, all in the channel beside their spine taps. `make doc/lp_layout.png`
-draws it. Release 1.3's finished spare base with its spare groups marked is
-[doc/spare_layout.png](doc/spare_layout.png), and release 1.2's routed fast grade base
-[doc/layout.png](doc/layout.png).
+The picture is the finished narrow base of release 1.5 (recording run r18, the same DEF as release run r19):
+SRAMs in green, two tiers of four lanes around the central channel, the 344 bank clock gates in yellow, the 16
+SRAM clock gates in cyan and the lane, packer and skid gates in red, all in the channel. `make
+doc/narrow_layout.png` draws it. Release 1.4's low-power base is [doc/lp_layout.png](doc/lp_layout.png),
+release 1.3's finished spare base with its spare groups marked [doc/spare_layout.png](doc/spare_layout.png), and
+release 1.2's routed fast grade base [doc/layout.png](doc/layout.png).
+
+## Release 1.5: bank clock gates and a narrower outline
+
+Release 1.5 builds the low-power grade again for the controller's next revision, which adds a block to the
+engines' row in the same die and power budget: at most 160 mW on the workload run and a die of at most
+54,500 um2 at the row's height of 192.780 um. Both revisions keep release 1.4's function (firmware sees release
+1.3's registers, ECO reads 2), its SRAM and skid gates and release 1.3's spare field, at core_clk 0.869 ns
+(`make NARROW=1 VARIANT=base|drop finish`, in `build/narrow/VARIANT/`, sign-off configurations lze-narrow-base and
+lze-narrow-drop). The sources are the low-power copy with `narrow/rtl.patch` on top, the tree stage is release
+1.4's with `narrow/cts.patch` applied, and the outline is set in `narrow/settings.tcl`. `NARROW=1` is off by
+default, so releases 1.0 to 1.4 keep building their recorded DEFs. The [plan](doc/plan.rst)'s section "Clock
+gating and a narrower outline" gives the bank census of release 1.4's netlist, the per-bank ledger, the power
+estimate, the reset and tree plans and the pin contract, and the [design review](doc/design_review.rst) cases N1
+to N4 name their tests.
+
+- Bank clock gates: 344 ICG cells, 43 a lane, on the token queue's entries, the lane FIFOs' entries, the byte
+  unit's word bytes and run byte, and the sequencer's and token check's token fields (6,696 bits), written in
+  the RTL through the clock gate wrapper. Each takes its lane's ungated clock and ANDs the lane gate's enable
+  into its own, so no clock path passes two gates. The payload registers behind them no longer reset, and each
+  lane and the packer take their resets from a register of their own, a cycle after the core.
+- The packer's wide banks and each lane's pack_data (2,602 bits) keep their multiplexers: their registers
+  spread over both tiers, and a trial tree brought them to 375 to 448 ps against the 380 ps insertion limit.
+- The tree stage hangs the bank and SRAM gates on their lane pair's gate buffer at the spine tap under a
+  tool-built tree, so the spine keeps its 18 pins, and levels each bank branch behind its gate.
+- The outline is 279.018 x 192.780 um, its width set by the base's 57% at placement start. West pins and
+  core_clk keep their places, east pins their heights and order, and the south pins their order
+  ([integration notes](doc/integration.rst), section "Narrow layouts (release 1.5)").
+
+Figures of r18 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold,
+floorplan and gate figures from the project's scripts on the same layouts), beside release 1.4's:
+
+| Target | Limit | Narrow base | Narrow drop | Release 1.4 base | Release 1.4 drop |
+| --- | --- | --- | --- | --- | --- |
+| Power at TT, workload run | at most 160 mW | 153.54 mW | 154.67 mW | 163.98 mW | 163.78 mW |
+| Die area at a height of 192.780 um | at most 54,500 um2 | 53,789 um2 (279.018 um wide) | 53,789 um2 | 55,267 um2 | 55,267 um2 |
+| core_clk, func, setup at SS | no negative slack at 0.869 ns | +46.0 ps | +26.9 ps | +40.2 ps | +37.6 ps |
+| Hold at FF, every mode | no negative slack | +9.6 ps | +13.9 ps | +13.9 ps | +11.2 ps |
+| Scan shift setup at SS | no negative slack | +510 ps | +589 ps | +625 ps | +564 ps |
+| Worst bank gate enable setup at SS, hold at FF (flow's extraction) | no negative slack | +128.9, +71.0 ps | +119.8, +65.4 ps | no bank gates | no bank gates |
+| core_clk insertion at SS, every gated flop, SRAM pin and spare flop among the sinks | at most 380 ps | 362.8 ps | 356.0 ps | 337.9 ps | 351.7 ps |
+| core_clk skew at SS | at most 60 ps | 56.1 ps | 52.0 ps | 38.3 ps | 52.2 ps |
+| SLVT share of cells | at most 25% | 13.27% | 13.47% | 9.89% | 9.11% |
+| Utilization at placement start, spares included | 57% base (one point), about 62% drop | 56.99% | 58.02% (listed miss) | 57.71% | 58.78% (listed miss) |
+| Spare field, coverage | at most 80 um2, 25 um | 76.54 um2, 23.18 um | 76.54 um2, 23.08 um | 72.93 um2, 23.43 um | 72.93 um2, 23.37 um |
+| Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
+| Ports, pin order, pins that stay | the finished low-power base | frozen: 0 changes | 0 changes | (release 1.1's) | (release 1.1's) |
+
+Power by part (mW, `scripts/power_table.py` on the power check's instance figures):
+
+| Part | Narrow base | Narrow drop | Release 1.4 base | Release 1.4 drop |
+| --- | --- | --- | --- | --- |
+| SRAMs, fixed (4 mW each, added by the check) | 96.00 | 96.00 | 96.00 | 96.00 |
+| SRAMs, dynamic | 27.97 | 27.90 | 27.94 | 27.91 |
+| Flops | 9.94 | 10.36 | 18.54 | 18.98 |
+| Clock tree | 8.96 | 9.76 | 10.89 | 10.49 |
+| Logic | 7.32 | 7.30 | 7.36 | 7.15 |
+| Leakage | 3.35 | 3.35 | 3.26 | 3.26 |
+| Total | 153.54 | 154.67 | 163.98 | 163.78 |
+
+The clock tree row includes what the bank gates cost in every cycle: their own clock pins (0.29 mW) and the 40
+buffers above them (1.00 mW, base). The bank gates' area share was measured on two synthesis builds that differ
+by `narrow/rtl.patch` alone: -957 um2 at placement start. Their power share was not measured on layouts that
+differ by them alone, since the outline changed with them.
+
+What stays open:
+
+- The drop's utilization miss stands as listed in [signoff/pending](signoff/pending): 58.02% in the narrow drop.
+- The base's skew is 56.1 ps of the 60 ps allowed (release 1.4: 38.3 ps) and its insertion 362.8 ps; the drop's
+  skew went from 52.2 to 52.0 ps. The base's thinnest hold is now +9.6 ps, out_tready into the packer's output
+  skid; the drop's +11.2 ps hold into the token skid went to +13.9 ps (its worst is now a token queue entry
+  into the token check).
+- Mutants: the survivors of the locked bench and the tests outside it that kill them are listed in the run
+  record. The gate check kills the two new survivors that hold a lane gate open.
+
+Release 1.5 is the commit that carries this README; the release run r19 below rebuilt r18's layouts and signed
+them off.
 
 ## Release 1.4: the fast grade's next base layers at lower power
 
@@ -433,11 +509,12 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks; for release 1.4, the low-power copy, its status bench, reset check, access check, lock, design and bench of both revisions, and the low-power base's flow with its MD5 and checks. Prints one line a check and `N passed, N failed`. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks; for release 1.4, the low-power copy, its status bench, reset check, access check, gate check, mutant tests and proofs, lock, design and bench of both revisions, and the low-power base's flow with its MD5 and checks; for release 1.5, the narrow copy, its status bench, reset check, access check, gate check, mutant tests and load_done proof, lock, design and bench of both revisions, and the narrow base's flow with its MD5 and checks. Prints one line a check and `N passed, N failed`. |
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.4: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.3 and comparing their ten DEFs with `eco/start.md5`, `eco/finished.md5`, `runs/fast.md5`, `runs/spare.md5` and `runs/eco2.md5`, the low-power layout's flow at four threads and its DEF against `runs/lp.md5`, its views and own checks, and `signoff run --release` on it (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff` | Release 1.5: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.4 and comparing their twelve DEFs with `eco/start.md5`, `eco/finished.md5`, `runs/fast.md5`, `runs/spare.md5`, `runs/eco2.md5` and `runs/lp.md5`, the narrow layout's flow at four threads and its DEF against `runs/narrow.md5`, its views and own checks, and `signoff run --release` on it (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff-1.4` | Release 1.4's run of the low-power layouts (51 minutes in run r17). |
 | `make signoff-1.3` | Release 1.3's run of the spare and ECO 2 layouts (62 minutes in run r15). |
 | `make signoff-1.2` | Release 1.2's run of the fast grade (78 minutes in run r13). |
 | `make signoff-1.1` | Release 1.1's sign-off of both ECO revisions (63 minutes in run r11). |
@@ -445,6 +522,8 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `make GRADE=fast SPARES=1 VARIANT=base finish` | The spare layout of a revision in `build/spare/VARIANT/`; the same checks take `GRADE=fast SPARES=1`. |
 | `make GRADE=fast ECO2=1 VARIANT=base finish` | ECO 2 on the finished spare layout (built at four threads and checked by MD5 first) in `build/eco2/VARIANT/`; `eco2-file` derives the ECO file again and compares it with the committed one; the checks take `GRADE=fast ECO2=1`. |
 | `make LP=1 VARIANT=base finish` | The low-power layout of a revision in `build/lp/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check` and `grade-config` take `LP=1` too. |
+| `make NARROW=1 VARIANT=base finish` | The narrow layout of a revision in `build/narrow/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check`, `gate-check`, `gate-report`, `mutant-tests`, `load-done-proof` and `grade-config` take `NARROW=1` too. |
+| `python3 scripts/bank_census.py --netlist ... --activity ...`, `python3 scripts/area_by_unit.py --before DEF --after DEF` | The bank census of a synthesized netlist, and the area ledger by unit between two layouts. |
 | `python3 scripts/power_table.py --run build/signoff/lze-lp-base --def build/lp/base/final/lze.def` | Power by part from a sign-off run's instance figures; several `--run`, `--def` and `--label` give columns side by side. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
 
@@ -456,13 +535,14 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `rtl/` | SystemVerilog, one module per file; `rtl/base` and `rtl/drop` hold the revision package |
 | `tb/` | The self-checking testbench, the reset and scan benches, and simulation models |
 | `model/` | The Python reference model, match finder and vector generator |
-| `tests/` | Model tests, generated vectors in `tests/cases/`, and planted faults |
+| `tests/` | Model tests, generated vectors in `tests/cases/`, planted faults, and the benches and proofs of the mutants that survive the locked bench (`tests/benches/`, `tests/checks.mk`) |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Layout stages in OpenROAD Tcl, the ECO 1 stage with its netlist patch script, the spare field and its map, the ECO 2 stage, and the floorplan and pin scripts |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks and CI |
-| `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions, the fast grade, the spare, ECO 2 and low-power layouts, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration of release 1.0, the templates of the ECO revisions, the fast grade, the spare, ECO 2, low-power and narrow layouts, the locked limits and the pending list |
 | `power/` | Release 1.4's patches: the power change on ECO 2's copy, and the tree and timing ECO stages of the low-power layouts; the SRAM access bench |
+| `narrow/` | Release 1.5: the bank gates and reset change on the low-power copy, the tree stage's patch, the outline's settings and spare map, the gate check bench, and the bank census of release 1.4 |
 | `designs/` | Design files of the two revisions |
 | `eco/` | The ECO 1 and ECO 2 patches of the sources, ECO 2's ECO files of both revisions, and the recorded MD5s of release 1.0's and release 1.1's finished DEFs |
-| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the DEF MD5s of the fast grade, the spare layouts, the ECO 2 layouts and the low-power layouts |
+| `runs/` | The table of runs, a record of each run that decided something, the recorded sign-off figures and the DEF MD5s of the fast grade, the spare layouts, the ECO 2 layouts, the low-power layouts and the narrow layouts |
