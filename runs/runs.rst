@@ -368,3 +368,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,309 cells, 53,789 die
+   * - r19
+     - fb1d3c0
+     - narrow base
+     - release sign-off, PASS
+     - +46.0 (sign-off)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,133 cells, 53,789 die
+   * - r19
+     - fb1d3c0
+     - narrow drop
+     - release sign-off, PASS
+     - +26.9 (sign-off)
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 12,309 cells, 53,789 die

@@ -92,6 +92,20 @@ What stays open:
 Release 1.5 is the commit that carries this README; the release run r19 below rebuilt r18's layouts and signed
 them off.
 
+### Release run of release 1.5
+
+Run r19 ([record](runs/r19-release-1.5.rst)) is `make signoff` once from a fresh clone of fb1d3c0 with `build/`
+empty, 2,643 s. Releases 1.0 to 1.4 rebuilt to their twelve recorded DEFs, the narrow layouts to r18's
+(`runs/narrow.md5`), every own check passed on both layouts, and:
+
+    SIGNOFF PASS lze-narrow-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-narrow-drop: 31 passed; not applicable: antenna, rebuilt, levels
+    make signoff: 2643 s, PASS
+
+The recording run r18 ([record](runs/r18-release-1.5-recording.rst)) wrote the rows of `runs/signoff.csv`; its
+own verdict was FAIL only because its floorplan check ran before release 1.4's base, which the pin contract
+reads, was built. That check passed when run again, and the release run runs it in order.
+
 ## Release 1.4: the fast grade's next base layers at lower power
 
 Release 1.4 builds both revisions again for the controller's next part, whose budget gives each engine at most
