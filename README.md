@@ -89,8 +89,9 @@ What stays open:
 - Mutants: the survivors of the locked bench and the tests outside it that kill them are listed in the run
   record. The gate check kills the two new survivors that hold a lane gate open.
 
-Release 1.5 is the commit that carries this README; the release run r19 below rebuilt r18's layouts and signed
-them off.
+Release 1.5 is the commit that carries this README, and its figures are from runs r18 and r19, whose code is
+fb1d3c0 (r18 ran 4c25027, which differs only in the release script's order of checks and CI); the release run
+r19 below rebuilt r18's layouts and signed them off.
 
 ### Release run of release 1.5
 
@@ -129,7 +130,7 @@ rule and the area ledger, and the [design review](doc/design_review.rst) cases P
 - The probability RAM keeps its lane's clock (it is accessed in 96% of cycles), the match row is still read for
   every literal (about 1.4 mW, not taken), and the raw RAMs' write data is not held.
 
-Release 1.4 is the commit that carries this README; the release run r17 below rebuilt r16's layouts and signed
+Release 1.4 is commit aa44de1; the release run r17 below rebuilt r16's layouts and signed
 them off.
 
 Figures of r16 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold,
