@@ -90,7 +90,8 @@ What stays open:
   record. The gate check kills the two new survivors that hold a lane gate open.
 
 Release 1.5 is the commit that carries this README, and its figures are from runs r18 and r19, whose code is
-fb1d3c0 (r18 ran 4c25027, which differs only in the release script's order of checks and CI); the release run
+fb1d3c0 (r18 ran 4c25027, which differs only in checks outside the layouts: the mutant tests, CI and the release
+script's order); the release run
 r19 below rebuilt r18's layouts and signed them off.
 
 ### Release run of release 1.5
