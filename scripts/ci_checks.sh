@@ -79,9 +79,9 @@ function_group() {
     done
 }
 
-# The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
-# checks of both layouts
-spare_narrow_flow_group() {
+# The narrow base through the whole flow at four threads, against its record, with its checks; its floorplan
+# check comes after the low-power base that its pin contract reads
+narrow_flow_group() {
     narrow="NARROW=1 VARIANT=base"
     check narrow-flow-base make $narrow THREADS=4 finish
     check narrow-md5-base python3 scripts/check_md5.py --record runs/narrow.md5 --revision base \
@@ -94,7 +94,9 @@ spare_narrow_flow_group() {
     check narrow-equiv-base make $narrow equiv
 }
 
-flow_group() {
+# The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
+# checks of both layouts
+spare_flow_group() {
     spare="GRADE=fast SPARES=1 VARIANT=base"
     eco2="GRADE=fast ECO2=1 VARIANT=base"
     check spare-flow-base make $spare THREADS=4 finish
