@@ -104,6 +104,12 @@ empty, 2,643 s. Releases 1.0 to 1.4 rebuilt to their twelve recorded DEFs, the n
     SIGNOFF PASS lze-narrow-drop: 31 passed; not applicable: antenna, rebuilt, levels
     make signoff: 2643 s, PASS
 
+CI (`.ci/run`, which runs `make test`) from a fresh clone with an empty HOME: the run on 7a9db41 passed 90
+checks in 830 s and failed the narrow floorplan check, because the narrow base's flow group had taken the spare
+group's name, so neither group ran (fixed in 48c634e). The run on 48c634e stopped when the machine's disk
+filled with old run folders, and it was started again on the same commit; until its result is added here, CI
+of release 1.5 is not shown to pass.
+
 The recording run r18 ([record](runs/r18-release-1.5-recording.rst)) wrote the rows of `runs/signoff.csv`; its
 own verdict was FAIL only because its floorplan check ran before release 1.4's base, which the pin contract
 reads, was built. That check passed when run again, and the release run runs it in order.
