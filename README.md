@@ -104,11 +104,10 @@ empty, 2,643 s. Releases 1.0 to 1.4 rebuilt to their twelve recorded DEFs, the n
     SIGNOFF PASS lze-narrow-drop: 31 passed; not applicable: antenna, rebuilt, levels
     make signoff: 2643 s, PASS
 
-CI (`.ci/run`, which runs `make test`) from a fresh clone with an empty HOME: the run on 7a9db41 passed 90
-checks in 830 s and failed the narrow floorplan check, because the narrow base's flow group had taken the spare
-group's name, so neither group ran (fixed in 48c634e). The run on 48c634e stopped when the machine's disk
-filled with old run folders, and it was started again on the same commit; until its result is added here, CI
-of release 1.5 is not shown to pass.
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of 91e9073 with an empty HOME: 112 passed, 0
+failed, in 866 s, with the narrow base's flow and checks beside the older flows. An earlier run on 7a9db41 had
+failed the narrow floorplan check because the narrow and spare flow groups shared a name and neither ran (fixed
+in 48c634e), and one on 48c634e stopped when the disk filled.
 
 The recording run r18 ([record](runs/r18-release-1.5-recording.rst)) wrote the rows of `runs/signoff.csv`; its
 own verdict was FAIL only because its floorplan check ran before release 1.4's base, which the pin contract
