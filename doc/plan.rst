@@ -1575,3 +1575,175 @@ more, so the base should start under 57% at that width and the outline narrows f
 With the chosen banks the gated base starts with 10,294 um2 (-963 um2, most of it the token queue's 462 um2 and
 the lane FIFOs' 272 um2). At 57% that gives a core of 274.698 um (5,087 sites) and a die of 279.018 x
 192.780 um, 53,789 um2; the base starts at 56.99% and the drop at 58.02%.
+
+A 1.25 GHz grade
+================
+
+Release 1.6 is release 1.5's narrow low-power design closed at core_clk 1.25 GHz, a period of 800 ps, for the
+controller's premium part. That part keeps release 1.5's die and engine row and gives each engine at most
+170 mW on the sign-off power check's workload run. Both revisions keep release 1.5's function (ECO 2 in the
+logic, ECO reads 2, firmware sees release 1.3's registers), its SRAM, skid and bank clock gates, its spare field
+and map, and its outline, ports, pins and pin order. Their sign-off configurations are ``lze-g125-base`` and
+``lze-g125-drop``, built by the setting ``G125=1`` and held to the locked 1.25 GHz limits, which are the narrow
+limits with core_clk at 0.800 ns and the power goal at 170 mW. Every other target stands as in release 1.5,
+the port budgets as absolute times (so the east stream keeps 475 ps of a shorter cycle) and the insertion and
+skew caps as absolute figures (380 ps and 60 ps, now 47.5% and 7.5% of the period). The setting is off by
+default, so releases 1.0 to 1.5 keep building their recorded DEFs.
+
+Where the time goes
+-------------------
+
+Run r20 read release 1.5's layouts (their DEFs equal ``runs/narrow.md5``) with the sign-off command's timing
+group at 869 ps, and ``scripts/slack_classes.py`` sorted its endpoint table by class. An endpoint fails at
+800 ps when its slack at 869 ps is under 69 ps. The table gives the endpoints within 100 ps at SS, those of
+them that fail at 800 ps and the worst slack at 869 ps, for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class
+     - Base: within, failing, worst
+     - Drop: within, failing, worst
+   * - Probability RAM read data through the update into its write data
+     - 355, 63, +46.1 ps
+     - 435, 68, +39.8 ps
+   * - Probability output register into the range coder's bound
+     - 117, 30, +46.0 ps
+     - 83, 43, +48.5 ps
+   * - out_tready into the packer's output skid (input delay 475 ps)
+     - 131, 0, +71.7 ps
+     - 210, 71, +26.9 ps
+   * - Range coder's own registers (bound, low, range, shift)
+     - 66, 6, +58.0 ps
+     - 193, 27, +46.6 ps
+   * - Sequencer, raw RAM address, token queue and lane FIFOs
+     - 83, 19, +51.6 ps
+     - 83, 22, +49.5 ps
+   * - Token check's rep and position registers
+     - 82, 0, +79.6 ps
+     - 166, 0, +70.1 ps
+   * - Other (packer record head, raw skid)
+     - 3, 0, +96.2 ps
+     - 10, 1, +55.8 ps
+   * - All
+     - 837, 118
+     - 1,180, 232
+
+The base's worst is -23 ps at 800 ps and the drop's -42 ps (its out_tready class). Hold at FF is +9.6 ps in the
+base (out_tready into the output skid) and +13.9 ps in the drop (the token check).
+
+Hold cells on the worst paths
+-----------------------------
+
+``flow/class_paths.tcl`` times the worst path of each class on the same layouts at 800 ps with the flow's
+extraction, one corner a session, and counts the hold cells on its data path (run r20). Its slacks are within
+10 ps of sign-off's for the lane classes, and the drop's out_tready path reads 22 ps worse there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Class
+     - Base: setup at 800 ps, hold cells on it
+     - Drop: setup at 800 ps, hold cells on it
+   * - Probability RAM
+     - -27.4 ps, two BUFx2 (79.1 ps) before wd_in
+     - -29.3 ps, one BUFx2 (52.7 ps) before wd_in
+   * - Bound
+     - -30.1 ps, none
+     - -24.2 ps, none
+   * - out_tready
+     - -2.6 ps, one BUFx4 (37.0 ps)
+     - -64.5 ps, two BUFx2 (59.5 ps)
+   * - Range coder
+     - the bound path
+     - -35.7 ps (multiply_direct into shift_value), none
+   * - Sequencer
+     - -27.3 ps, one BUFx4 (46.4 ps)
+     - -24.7 ps, none
+   * - Token check
+     - -1.7 ps, the same BUFx4
+     - -7.2 ps, none
+
+The short paths that these cells serve are the RAM's own read data passed through unchanged into the slots that
+the update leaves alone, the row's write-select registers, and out_tready itself at its minimum input delay of
+0 ps. At FF the worst RAM hold path starts at a write-select register (+36.2 ps base, +39.8 ps drop, each with
+its own cells already) and the worst out_tready hold ends at skid_data (+5.1 ps base). The drop's RAM path
+carries one hold cell, not two, so the class table's base figure does not stand for both revisions (review
+case G4).
+
+Levers in order
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lever
+     - Expected gain
+     - Classes
+   * - Hold repair rule: no hold cell on a net under the setup floor
+     - 37 to 79 ps where the cells stand today
+     - RAM, out_tready, sequencer, token check
+   * - Synthesis at 800 ps, then Vt and size of the bound's and the update's cones by setup repair
+     - 25 to 45 ps (nine LVT full adders in a chain, about 20% faster in SLVT)
+     - Bound, range coder, RAM
+   * - The packer's output skid by the east edge
+     - 10 to 20 ps of wire
+     - out_tready
+   * - RTL: skid_data loads on the input handshake alone
+     - only if out_tready still misses
+     - out_tready (skid entry only)
+
+The hold rule comes first because the cells it moves cover the base's -23 ps on the RAM path by themselves.
+out_tready stays in the output register's 145 load enables, since out_tdata must hold while out_tvalid is high
+and out_tready low. A registered ready would cost a bubble a beat, about 257 cycles a chunk, over the 74,400
+lane chunk cycles (review case G2). No lever may add a cycle to the decision loop, which stays at two cycles.
+
+Hold repair rule
+----------------
+
+No hold cell stands on a net whose worst setup slack at SS is under 50 ps. A BUFx2 hold cell takes about 30 ps
+at SS, and routing takes another 15 to 20 ps from a path timed on placement estimates, so a net with less
+slack than that cannot carry a cell and still meet setup once routed. At each hold repair of the tree, routing
+and timing ECO stages (``g125/stage.tcl``), the grade takes out the hold cells that stand on such nets, keeps
+those nets from the released hold repair, and then gives each end that still misses hold a BUFx2 at the last
+pin of its path whose setup slack is over the floor, which is on the short branch before it meets the long
+path. For the RAM's write data that is the pass-through slot or the write-select branch, for the output skid
+the branch of out_tready into that bit's multiplexer. Ends with no such pin are reported and stay for the
+timing ECO. The run record counts the hold cells on each class's worst path before and after.
+
+Clock
+-----
+
+The tree is an insertion lever only (review case G1). On the worst bound path launch and capture share the
+spine and the lane gate, and reconvergence credit (37.6 ps base, 40.1 ps drop) cancels all but a few ps of
+it, while the probability RAM's loop launches and captures at one pin. Sign-off times the ports from the
+register nearest the mean clock arrival (319.0 ps at SS, 214.3 ps at FF in release 1.5's base), and 78% of the
+sinks are in the lanes, so a shorter lane tree would move that reference earlier and take the port holds
+(out_tready +9.6 ps, raw_tdata +14.2 ps, tok_tdata +16.8 ps at FF in the base) towards zero in both modes. The
+grade therefore keeps release 1.5's tree stage unchanged: the same spine, gates, leveling and insertion
+(release 1.5: 362.8 ps base, 356.0 ps drop at SS; skew 56.1 and 52.0 ps). The run record gives sign-off's
+reference line, the port holds of both modes and the credit on the two worst paths.
+
+Power
+-----
+
+Release 1.5's base takes 153.5 mW, of which 96 mW is the SRAMs' fixed figure and 3.4 mW leakage. The other
+54.2 mW scales with the clock to about 58.9 mW, so the grade starts near 158 mW (base) and 159 mW (drop). Setup
+repair at 800 ps sizes cells up and swaps them to faster flavors, which adds leakage and switched capacitance.
+Allowing 2 to 6 mW for both, the estimate is 160 to 164 mW against the 170 mW goal. The run record gives power by part beside release 1.5's (``scripts/power_table.py``).
+
+RTL and area
+------------
+
+No RTL change is planned. The base starts at 56.99% (9,982 um2, about 175 um2 a point) in an outline that
+cannot grow, leaving about 177 um2 to 58.00%. An update for every slot of the probability row would take some
+320 to 480 um2 and put the base at about 58.8 to 59.7%, so it is not taken (review case G3). The only RTL lever
+held in reserve is the output skid's entry register, which may load on the input handshake alone. If it is
+taken, it is the grade's own patch on the narrow copy, with the report lines that call for it and its area in
+the ledger first, and the locked bench, the four-state reset check, the SRAM access check and the gate check
+must pass on it. Synthesis at 800 ps changes the start figure by itself, so the floorplan check's utilization
+at placement start on the 1.25 GHz base and the ledger by unit (``scripts/area_by_unit.py``) are in the run
+record.
