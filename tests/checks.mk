@@ -35,12 +35,14 @@ unit_bench = mkdir -p $(CHECK_OUT)/$(1); \
 		echo "$(3) FAIL: no verdict (exit $$status, last lines in $(CHECK_OUT)/$(1)/sim.log)"; fi
 
 # Surviving mutants of release 1.4: the snapshot handshake on its own, and a lane that must not take a token
-# before its probability rows are reset
+# before its probability rows are reset. On the narrow copy, an idle lane from power-up must also take the
+# shortest reset through its own gate, which the four-state reset check cannot show.
 .PHONY: mutant-tests
 mutant-tests: check-copy $(CHECK_SRC)/applied
 	@failed=0; \
 	$(call unit_bench,snapshot,lze_snapshot_tb,SNAPSHOT); \
 	$(call unit_bench,prob-reset,lze_prob_reset_tb,PROB-RESET); \
+	$(if $(filter 1,$(NARROW)),$(call unit_bench,lane-powerup,lze_lane_powerup_tb,LANE-POWERUP);) \
 	[ $$failed -eq 0 ] || { echo "mutant-tests: FAIL"; exit 1; }
 
 # Mutants of release 1.4 that no bench can catch, proved equivalent
