@@ -10,6 +10,20 @@ GRADES := fast
 GRADE_PERIOD_NS_fast := 0.869
 # Low-power layouts (LP=1): the fast grade with the spare field again, built from ECO 2's patched copy with
 # power/rtl.patch on top (SRAM and bank clock gates) and with the tree stage of power/cts.patch
+# 1.25 GHz grade (G125=1): the narrow layouts at core_clk 0.800 ns in release 1.5's outline, pins and spare field,
+# with the grade's settings in g125/settings.tcl over the narrow ones and its stage scripts made from the narrow
+# ones (g125/stage.tcl sourced after the constraints)
+ifeq ($(G125),1)
+override NARROW := 1
+CORE_PERIOD_NS := 0.800
+BUILD ?= build/g125/$(VARIANT)
+CHECKS ?= build/checks/g125-$(VARIANT)
+GRADE_SETTINGS := g125/settings.tcl
+CTS_SCRIPT := build/g125/flow/cts.tcl
+ROUTE_SCRIPT := build/g125/flow/route.tcl
+ROUTE_ECO_SCRIPT := build/g125/flow/route_eco.tcl
+G125_FILES := g125/stage.tcl
+endif
 # Narrow layouts (NARROW=1): the low-power layouts with bank clock gates (narrow/rtl.patch on the low-power copy), in
 # an outline of the row's height whose width follows from the starting utilization (narrow/settings.tcl), with the
 # tree stage of power/cts.patch and narrow/cts.patch and the functional view's scan_mode held at 0
@@ -22,11 +36,11 @@ endif
 GRADE_SRC := build/narrow/src
 BUILD ?= build/narrow/$(VARIANT)
 CHECKS ?= build/checks/narrow-$(VARIANT)
-GRADE_SETTINGS := narrow/settings.tcl
+GRADE_SETTINGS ?= narrow/settings.tcl
 NARROW_SYNTH := HOLD_SCAN_MODE=1
 NARROW_FILES := flow/grade_fast.tcl narrow/spare_map.tcl HOLD_SCAN_MODE=1
-CTS_SCRIPT := build/narrow/flow/cts.tcl
-ROUTE_ECO_SCRIPT := build/lp/flow/route_eco.tcl
+CTS_SCRIPT ?= build/narrow/flow/cts.tcl
+ROUTE_ECO_SCRIPT ?= build/lp/flow/route_eco.tcl
 ROUTE_ECO_HOOKS := tools/wiring.tcl
 SYNTH_GOAL := area
 export LZE_HOLD_SCAN_MODE := 1
@@ -46,6 +60,7 @@ ROUTE_ECO_HOOKS := tools/wiring.tcl
 SYNTH_GOAL := area
 endif
 ROUTE_ECO_SCRIPT ?= flow/route_eco.tcl
+ROUTE_SCRIPT ?= flow/route.tcl
 export LZE_SYNTH_GOAL := $(SYNTH_GOAL)
 CTS_SCRIPT ?= flow/cts.tcl
 ifneq ($(GRADE),)
@@ -122,7 +137,7 @@ include tools/tools.mk
 include tests/checks.mk
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS) tools/tools.mk tools/layout_hooks.tcl CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(GRADE_SETTINGS) \
-	$(SPARE_FILES) $(NARROW_FILES)
+	$(SPARE_FILES) $(NARROW_FILES) $(G125_FILES)
 TIMED = /usr/bin/time -f '%e s' -o $(@D)/runtime.txt
 
 # Floorplan check
@@ -146,7 +161,9 @@ finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 
 # A narrow layout keeps the row's height, the west pins' places and the east pins' heights of the finished low-power
 # base
-PIN_CONTRACT = $(if $(filter 1,$(NARROW)),--pin-contract build/lp/base/final/lze.def --die-height 192.78 --max-die-width 282.5)
+# The 1.25 GHz grade keeps every pin and the outline of the finished narrow base
+PIN_CONTRACT = $(if $(filter 1,$(NARROW)),$(if $(filter 1,$(G125)),--pin-contract build/narrow/base/final/lze.def \
+	--die-height 192.78 --max-die-width 279.018,--pin-contract build/lp/base/final/lze.def --die-height 192.78 --max-die-width 282.5))
 # A spare layout's groups must reach every logic cell of the finished layout
 SPARE_CHECK = $(if $(filter 1,$(SPARES) $(ECO2)),--spares --coverage-def $(BUILD)/final/lze.def)
 check: $(if $(filter 1,$(ECO2)),,$(PLACED_DEF)) $(if $(filter 1,$(SPARES) $(ECO2)),$(BUILD)/final/lze.odb)
@@ -204,9 +221,9 @@ $(BUILD)/cts/lze.odb: $(BUILD)/cts/inputs.sha
 
 # Global and detailed routing
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/lze.odb
-$(BUILD)/route/inputs.sha: STAGE_INPUTS = $(BUILD)/cts/lze.odb $(LATER_STAGES) flow/route.tcl
+$(BUILD)/route/inputs.sha: STAGE_INPUTS = $(BUILD)/cts/lze.odb $(LATER_STAGES) $(ROUTE_SCRIPT)
 $(BUILD)/route/lze.odb: $(BUILD)/route/inputs.sha
-	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/lze.odb $(TIMED) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 \
+	STAGE_DIR=$(@D) CTS_DB=$(BUILD)/cts/lze.odb $(TIMED) $(LAYOUT) $(ROUTE_SCRIPT) > $(@D)/route.log 2>&1 \
 		|| (tail -20 $(@D)/route.log; exit 1)
 	grep "^timing:\|^route:" $(@D)/route.log
 
@@ -294,6 +311,7 @@ endif
 ifeq ($(NARROW),1)
 $(BUILD)/synth/inputs.sha: build/narrow/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
+$(BUILD)/route/inputs.sha: $(ROUTE_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
 
@@ -354,6 +372,14 @@ build/narrow/flow/cts.tcl: build/lp/flow/cts.tcl narrow/cts.patch
 	mkdir -p $(@D)
 	cp build/lp/flow/cts.tcl $@
 	patch --no-backup-if-mismatch $@ < narrow/cts.patch > $(@D)/patch_cts.log || { cat $(@D)/patch_cts.log; rm -f $@; exit 1; }
+
+# The 1.25 GHz grade's tree, routing and timing ECO stages: the narrow ones with g125/stage.tcl sourced after the
+# constraints, made by scripts/source_after.py
+build/g125/flow/cts.tcl: build/narrow/flow/cts.tcl scripts/source_after.py
+build/g125/flow/route.tcl: flow/route.tcl scripts/source_after.py
+build/g125/flow/route_eco.tcl: build/lp/flow/route_eco.tcl scripts/source_after.py
+build/g125/flow/%.tcl:
+	python3 scripts/source_after.py --input $< --output $@ --after "source flow/constraints.tcl" --source g125/stage.tcl
 
 # The low-power tree and timing ECO stages: the released stage scripts with power/STAGE.patch applied to a copy
 build/lp/flow/%.tcl: flow/%.tcl power/%.patch
@@ -431,13 +457,13 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))))
+GRADE_CONFIG = $(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))))
 GRADE_DESIGN = $(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
 	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \
 		--template signoff/lze_$(GRADE_CONFIG).toml.in --variant $(VARIANT) --period-ns $(CORE_PERIOD_NS) \
-		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(ECO2) $(LP) $(NARROW)),fast_)$(VARIANT).json \
+		--design-out build/$(GRADE_CONFIG)/designs/lze_$(GRADE_CONFIG)_$(if $(filter 1,$(G125)),,$(if $(filter 1,$(ECO2) $(LP) $(NARROW)),fast_))$(VARIANT).json \
 		--config-out build/$(GRADE_CONFIG)/signoff/lze_$(GRADE_CONFIG)_$(VARIANT).toml
 endif
 
@@ -584,6 +610,10 @@ doc/lp_layout.png: build/lp/base/final.png build/lp/base/final/lze.def scripts/g
 doc/narrow_layout.png: build/narrow/base/final.png build/narrow/base/final/lze.def scripts/gate_picture.py
 	python3 scripts/gate_picture.py --bank-gates --def build/narrow/base/final/lze.def --image $< --output $@
 
+# The README's picture of the finished 1.25 GHz base with its clock gates marked, bank gates in yellow
+doc/g125_layout.png: build/g125/base/final.png build/g125/base/final/lze.def scripts/gate_picture.py
+	python3 scripts/gate_picture.py --bank-gates --def build/g125/base/final/lze.def --image $< --output $@
+
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
 # make ECO=1 VARIANT=base CORE_PERIOD_NS=0.869 class-report
@@ -612,13 +642,30 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.5: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.4 and compares
-# their finished DEFs with their recorded MD5 sums, builds the narrow layout at four threads and compares it with
-# runs/narrow.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
+# Release 1.6: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.5 and compares
+# their finished DEFs with their recorded MD5 sums, builds the 1.25 GHz layout at four threads and compares it with
+# runs/g125.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
 # cores. make signoff SIGNOFF_FLAGS=--record is the recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/g125-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_g125.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_g125.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/g125-*.md5 > /dev/null 2>&1; then cat build/release/g125-base.md5 build/release/g125-drop.md5 \
+		> build/release/g125.md5; echo "make signoff: 1.25 GHz DEF MD5s recorded in build/release/g125.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.5: both revisions side by side from a clean build, as released in run r19. Each rebuilds releases 1.0 to 1.4 and compares
+# their finished DEFs with their recorded MD5 sums, builds the narrow layout at four threads and compares it with
+# runs/narrow.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
+# cores. make signoff-1.5 SIGNOFF_FLAGS=--record was its recording run.
+.PHONY: signoff-1.5
+signoff-1.5:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/narrow-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_narrow.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \

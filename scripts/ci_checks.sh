@@ -59,6 +59,9 @@ function_group() {
     check narrow-reset-x make NARROW=1 xcheck
     check narrow-gates make NARROW=1 gate-check
     check narrow-mutant-tests make NARROW=1 mutant-tests
+    # A lane gate that misses the lane's own reset must fail the power-up bench
+    check narrow-lane-gate-fault bash -c 'make NARROW=1 FAULT=tests/faults/narrow_lane_reset_gate.patch mutant-tests \
+        > build/ci/narrow-lane-gate-fault.run 2>&1; grep -q "^LANE-POWERUP FAIL" build/ci/narrow-lane-gate-fault.run'
     check narrow-load-done make NARROW=1 load-done-proof
     check lp-gates make LP=1 gate-check
     check lp-mutant-tests make LP=1 mutant-tests
@@ -67,6 +70,12 @@ function_group() {
         check narrow-config-$variant make NARROW=1 VARIANT=$variant grade-config
         check narrow-function-$variant signoff run build/narrow/signoff/lze_narrow_$variant.toml \
             --only lock,design,bench -j 4 --out build/signoff/ci-function-narrow-$variant
+    done
+
+    for variant in base drop; do
+        check g125-config-$variant make G125=1 VARIANT=$variant grade-config
+        check g125-function-$variant signoff run build/g125/signoff/lze_g125_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-g125-$variant
     done
 
     check lp-status-wrap make LP=1 status-wrap
@@ -92,6 +101,21 @@ narrow_flow_group() {
     check narrow-vt-base make $narrow vt
     check narrow-scan-base make $narrow scan-check
     check narrow-equiv-base make $narrow equiv
+}
+
+# The 1.25 GHz base through the whole flow at four threads, against its record, with its checks; its floorplan
+# check comes after the narrow base that its pin contract reads
+g125_flow_group() {
+    g125="G125=1 VARIANT=base"
+    check g125-flow-base make $g125 THREADS=4 finish
+    check g125-md5-base python3 scripts/check_md5.py --record runs/g125.md5 --revision base \
+        --file build/g125/base/final/lze.def --what "1.25 GHz layout base"
+    check g125-flow-results-base python3 scripts/check_flow.py --variant base --build build/g125 \
+        --route-log build/g125/base/route_eco/route_eco.log
+    check g125-clocks-base make $g125 clocks
+    check g125-vt-base make $g125 vt
+    check g125-scan-base make $g125 scan-check
+    check g125-equiv-base make $g125 equiv
 }
 
 # The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
@@ -166,7 +190,7 @@ flow_group() {
     fast_flow_pid=$!
     lp_flow_group > $results/lp_flow.out 2>&1 &
     lp_flow_pid=$!
-    narrow_flow_group > $results/narrow_flow.out 2>&1 &
+    { narrow_flow_group; g125_flow_group; } > $results/narrow_flow.out 2>&1 &
     narrow_flow_pid=$!
     spare_flow_group > $results/spare_flow.out 2>&1 &
     spare_flow_pid=$!
@@ -196,6 +220,7 @@ flow_group() {
     wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid $narrow_flow_pid
     # The narrow base's pin contract reads the finished low-power base
     check narrow-floorplan-base make NARROW=1 VARIANT=base check
+    check g125-floorplan-base make G125=1 VARIANT=base check
     cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out \
         $results/narrow_flow.out
 }

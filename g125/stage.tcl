@@ -1,0 +1,96 @@
+# 1.25 GHz grade: additions to the tree, routing and timing ECO stages, sourced right after flow/constraints.tcl
+# by the grade's copies of those stage scripts (make G125=1).
+
+# Hold repair rule
+# Hold repair puts its cells at the ends of the short paths. Where a short path and a long one share their last
+# nets (the probability row's write data, the output skid behind out_tready), the cells then stand on the long path
+# too. Under this rule no hold cell stands on a net whose worst setup slack is under hold_setup_floor: such cells
+# are taken out, those nets are kept from hold repair, and what still misses hold gets its delay at the last pin
+# of its path that has the setup slack for it, which is on the short branch before the paths meet.
+if {[info commands released_repair_hold] eq ""} {
+    rename repair_hold released_repair_hold
+}
+
+proc setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || [string is double -strict $slack] == 0} { return 1e30 }
+    return $slack
+}
+
+# Signal nets whose driver, an instance pin or an input port, has a worst setup slack under floor
+proc low_setup_nets {floor} {
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set pin [get_pins -quiet [$driver getName]]
+        } else {
+            set pin {}
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { set pin [get_ports -quiet [$bterm getName]] }
+            }
+        }
+        if {$pin ne "" && [setup_slack $pin] < $floor} { lappend kept [$net getName] }
+    }
+    return $kept
+}
+
+# Hold cells that stand on nets under the floor
+proc strip_hold_cells {floor} {
+    set stripped {}
+    foreach inst [get_cells -quiet hold*] {
+        set output [get_pins -quiet -of_objects $inst -filter "direction == output"]
+        if {$output ne "" && [setup_slack $output] < $floor} {
+            lappend stripped [get_full_name $inst]
+        }
+    }
+    if {[llength $stripped]} { remove_buffers [get_cells $stripped] }
+    return [llength $stripped]
+}
+
+# Delay for the ends that still miss hold, at the last load pin of each end's path with setup slack to spare. A
+# buffer before a load pin delays only the paths through that pin, so the end's own pin serves where its setup
+# slack is over the floor, as on a scan input.
+proc repair_hold_on_branches {margin floor} {
+    set added 0
+    for {set round 1} {$round <= $::hold_branch_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $margin]
+        set loads {}
+        set unplaced 0
+        foreach end $ends {
+            set points [lreverse [get_property $end points]]
+            set chosen ""
+            foreach point $points {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+                if {[setup_slack $pin] >= $floor} { set chosen [get_full_name $pin]; break }
+            }
+            if {$chosen eq ""} { incr unplaced; continue }
+            if {$chosen ni $loads} { lappend loads $chosen }
+        }
+        puts "hold_rule: round $round, [llength $ends] ends under $margin ps, [llength $loads] branch pins, $unplaced ends with no pin over $floor ps of setup slack"
+        if {![llength $loads]} break
+        foreach load $loads {
+            insert_buffer -buffer_cell $::hold_branch_cell -load_pins [get_pins $load] -buffer_name hold_branch \
+                -net_name hold_branch
+            incr added
+        }
+    }
+    return $added
+}
+
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} { set margin $::hold_margin }
+    set floor $::hold_setup_floor
+    set before [llength [get_cells -quiet hold*]]
+    set stripped [strip_hold_cells $floor]
+    set kept [low_setup_nets $floor]
+    if {[llength $kept]} { set_dont_touch [get_nets $kept] }
+    released_repair_hold $margin
+    if {[llength $kept]} { unset_dont_touch [get_nets $kept] }
+    set added [repair_hold_on_branches $::hold_branch_margin $floor]
+    puts "hold_rule: $stripped hold cells under $floor ps of setup slack taken out, [llength $kept] nets kept,\
+        $added branch cells; hold cells $before -> [llength [get_cells -quiet hold*]]"
+}
