@@ -6,7 +6,8 @@ The plan was checked before design work by working concrete cases through it, an
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
 against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
-P4), and the plan of release 1.5, clock gating and a narrower outline (N1 to N4). Tests are named by their
+P4), the plan of release 1.5, clock gating and a narrower outline (N1 to N4), and the plan of release 1.6, a
+1.25 GHz grade (G1 to G4). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -329,3 +330,41 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
      - The per-bank ledger counts the ANDs, and banks are chosen from it rather than by width.
      - The bank census (``scripts/bank_census.py``) and the area ledger by unit at placement start
        (``scripts/area_by_unit.py``) in the run record of release 1.5
+   * - G1
+     - The 1.25 GHz plan counted shorter lane trees as setup margin. On the worst bound path launch and capture
+       share the spine and the lane gate, and reconvergence credit (37.6 ps base, 40.1 ps drop) cancels all but a
+       few ps of the tree, while the probability RAM's loop launches and captures at one pin. Sign-off times the
+       ports from the register nearest the mean arrival, and 78% of the sinks are in the lanes, so one lane
+       level less would take the out_tready, raw_tdata and tok_tdata holds to zero or below.
+     - high
+     - The tree is an insertion lever only. The grade keeps release 1.5's tree stage as it is; a change to the
+       lane trees would move the packer and ingress trees with it and level every gated branch again.
+     - Sign-off's reference line and port items, FF hold on out_tready, raw_tdata and tok_tdata in both modes
+       (``scripts/slack_classes.py``), the reconvergence credit on the two worst paths
+       (``flow/class_paths.tcl``) and the clock check (``make G125=1 clocks``), in the run record of release 1.6
+   * - G2
+     - The drop's out_tready endpoints that fail at 800 ps are mostly out_data, which loads on ~out_valid |
+       out_ready, and the stream must hold out_tdata while out_tvalid is high and out_tready low. A registered
+       ready costs a bubble a beat, about 257 cycles a chunk, over the 74,400 lane chunk cycles.
+     - high
+     - out_tready stays in the output register's 145 load enables. Only the skid entry may load on the input
+       handshake alone, and out_data closes by moving its hold cells off the shared nets, by Vt and by
+       placement.
+     - The bench's lane chunk cycles under back-pressure, and sign-off setup on the output skid's registers with
+       FF hold, in the run record of release 1.6
+   * - G3
+     - The base starts at 56.99% in an outline that cannot grow, with about 177 um2 to 58.00%. An update for every
+       slot of the probability row is some 320 to 480 um2, which puts the base at about 58.8 to 59.7%.
+     - high
+     - Every RTL lever is weighed against the area ledger at 58.00% before it is taken, and the hold cells on the
+       RAM path (79.1 ps in the base) go first, since they cover its -23 ps.
+     - The floorplan check's utilization at placement start on the 1.25 GHz base, and the area ledger by unit
+       (``scripts/area_by_unit.py``), in the run record of release 1.6
+   * - G4
+     - The class table gave the base's worst RAM path and its hold cells for both revisions. The drop's worst
+       RAM path is -29.2 ps at 800 ps with 68 endpoints failing, and carries one hold cell, not two.
+     - low
+     - The plan's tables give each revision's count and worst per class, and the hold cells on each revision's
+       worst paths.
+     - The drop's worst write-data paths with their hold cells counted (``flow/class_paths.tcl``), before and
+       after, in the run record of release 1.6
