@@ -16,6 +16,11 @@ GRADE_PERIOD_NS_fast := 0.869
 ifeq ($(G125),1)
 override NARROW := 1
 CORE_PERIOD_NS := 0.800
+# The base is synthesized at release 1.5's period, so that it starts placement in the utilization window, and the
+# layout's repair at 0.800 ns makes up the rest. The drop's netlist of that period left the scan enable's paths to
+# its lane gates 43 ps short at global route, and its start figure is a listed miss below its target, so the drop
+# is synthesized at the grade's period.
+SYNTH_PERIOD_NS := $(if $(filter base,$(VARIANT)),0.869,0.800)
 BUILD ?= build/g125/$(VARIANT)
 CHECKS ?= build/checks/g125-$(VARIANT)
 GRADE_SETTINGS := g125/settings.tcl
@@ -106,6 +111,7 @@ endif
 # core_clk's period in ns, read by constraints/lze_period.sdc in every stage, view and check
 CORE_PERIOD_NS ?= 0.952
 export LZE_CORE_PERIOD_NS := $(CORE_PERIOD_NS)
+SYNTH_PERIOD_NS ?= $(CORE_PERIOD_NS)
 export LZE_GRADE_SETTINGS := $(GRADE_SETTINGS)
 export LZE_SPARES := $(SPARES)
 SPARE_FILES := $(if $(filter 1,$(SPARES)),SPARES=1 flow/spares.tcl flow/spare_dense.tcl flow/spare_map.tcl)
@@ -176,10 +182,11 @@ $(BUILD)/%/inputs.sha: FORCE
 	@python3 scripts/stage_hash.py $@ $(STAGE_INPUTS)
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
+$(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
 	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) $(NARROW_SYNTH)
 $(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
-	$(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	LZE_CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 \
+		|| (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
 
 # Floorplan and power grid

@@ -1704,9 +1704,10 @@ lane chunk cycles (review case G2). No lever may add a cycle to the decision loo
 Hold repair rule
 ----------------
 
-No hold cell stands on a net whose worst setup slack at SS is under 50 ps. A BUFx2 hold cell takes about 30 ps
-at SS, and routing takes another 15 to 20 ps from a path timed on placement estimates, so a net with less
-slack than that cannot carry a cell and still meet setup once routed. At each hold repair of the tree, routing
+A hold cell goes only on a net whose worst setup slack at SS is at least 50 ps before the cell goes in. A BUFx2
+hold cell takes about 30 ps at SS, and routing takes another 15 to 20 ps from a path timed on placement
+estimates, so a net with less slack than that cannot carry a cell and still meet setup once routed. The cell's
+own delay comes out of that margin, so a path that carries one ends with less than 50 ps. At each hold repair of the tree, routing
 and timing ECO stages (``g125/stage.tcl``), the grade takes out the hold cells that stand on such nets, keeps
 those nets from the released hold repair, and then gives each end that still misses hold a BUFx2 at the last
 pin of its path whose setup slack is over the floor, which is on the short branch before it meets the long
