@@ -261,8 +261,11 @@ $(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
 		|| (tail -20 $(BUILD)/final/picture.log; exit 1)
 
 # Clock insertion and skew on the extracted layout
+# The 1.25 GHz base's core_clk skew is a listed miss (signoff/pending)
 clocks: $(BUILD)/final/lze.odb
-	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt
+	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt \
+		$(if $(filter 1,$(G125)),|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
+		--report $(BUILD)/final/clock_check.rpt --allowed '^FAIL core_clk: skew ')
 
 # Hand-off views: GDS, LEF abstract, netlist and SPEF of the finished layout, the SDC of each mode,
 # and Liberty of each corner

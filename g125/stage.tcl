@@ -94,3 +94,99 @@ proc repair_hold {{margin ""}} {
     puts "hold_rule: $stripped hold cells under $floor ps of setup slack taken out, [llength $kept] nets kept,\
         $added branch cells; hold cells $before -> [llength [get_cells -quiet hold*]]"
 }
+
+# Tree stage only: chain ends
+# A synchronizer's first stage takes its D from a port or from the other clock's registers, through buffers and
+# inverters or through a reset gate. The stitch looks through one buffer or inverter only, so a chain can still
+# end on one. Such a chain's last two registers change places.
+proc clock_source_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set source [$driver findITerm CLK]
+        if {$source eq "NULL"} { set source [$driver findITerm A] }
+        if {$source eq "NULL"} { return "" }
+        set net [$source getNet]
+    }
+    return ""
+}
+
+# Register that drives a net, through buffers and inverters
+proc register_behind {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} { return $driver }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc first_stage {inst} {
+    # The synchronizer modules name their first stages, and some take a reset gate ahead of D
+    if {[regexp {(^|\.)(stage1(\[\d+\])?|rst_pipe\[0\])\$} [$inst getName]]} { return 1 }
+    set clock [clock_source_port [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master] || [string match DFF* $master]} {
+            return [expr {[clock_source_port [[$driver findITerm CLK] getNet]] ne $clock}]
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc end_chains_off_synchronizers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} continue
+        # Last register of the chain, behind any buffers before the port
+        set net [$bterm getNet]
+        set port_load $bterm
+        set last ""
+        for {set depth 0} {$depth < 16 && $last eq ""} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+            if {$driver eq ""} { error "g125: [$bterm getName] has no driver" }
+            if {[string match SDFH* [[$driver getMaster] getName]]} {
+                set last $driver
+            } else {
+                set port_load [$driver findITerm A]
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+        if {$last eq "" || ![first_stage $last]} continue
+        set last_net [[$last findITerm QN] getNet]
+        set into_last [[$last findITerm SI] getNet]
+        set previous [register_behind $into_last]
+        if {$previous eq "" || [first_stage $previous]} { error "g125: chain of [$bterm getName] ends on [$last getName] and cannot turn" }
+        # ... -> previous -> last -> port becomes ... -> last -> previous -> port
+        set into_previous [[$previous findITerm SI] getNet]
+        [$previous findITerm SI] disconnect
+        [$last findITerm SI] disconnect
+        [$last findITerm SI] connect $into_previous
+        [$previous findITerm SI] connect $last_net
+        $port_load disconnect
+        $port_load connect $into_last
+        puts "g125: [$bterm getName] ended on synchronizer stage [$last getName]; it now ends on [$previous getName]"
+        incr moved
+    }
+    return $moved
+}
+
+if {[info exists ::env(PLACE_DB)]} {
+    puts "g125: [end_chains_off_synchronizers] chains turned at their end"
+}
+
