@@ -111,6 +111,34 @@ lze-fast-drop,setup_slack_ns,0.040054
 lze-fast-drop,synth_cells,71438
 lze-fast-drop,timed_endpoints,69090
 lze-fast-drop,wire_length_um,722625
+lze-g125-base,bench_lane_chunk_cycles,74296
+lze-g125-base,cell_area_um2,12044.9
+lze-g125-base,core_area_um2,51769.6
+lze-g125-base,die_area_um2,53789.1
+lze-g125-base,excepted_endpoints,438
+lze-g125-base,exceptions,10
+lze-g125-base,hold_slack_ns,0.004979
+lze-g125-base,max_delays_ns,0.8
+lze-g125-base,period_ns,0.8
+lze-g125-base,power_mw,157.593
+lze-g125-base,setup_slack_ns,0.014144
+lze-g125-base,synth_cells,57291
+lze-g125-base,timed_endpoints,68703
+lze-g125-base,wire_length_um,696992
+lze-g125-drop,bench_lane_chunk_cycles,74296
+lze-g125-drop,cell_area_um2,12303.1
+lze-g125-drop,core_area_um2,51769.6
+lze-g125-drop,die_area_um2,53789.1
+lze-g125-drop,excepted_endpoints,438
+lze-g125-drop,exceptions,10
+lze-g125-drop,hold_slack_ns,0.006646
+lze-g125-drop,max_delays_ns,0.8
+lze-g125-drop,period_ns,0.8
+lze-g125-drop,power_mw,158.865
+lze-g125-drop,setup_slack_ns,0.020185
+lze-g125-drop,synth_cells,60023
+lze-g125-drop,timed_endpoints,69855
+lze-g125-drop,wire_length_um,719000
 lze-lp-base,bench_lane_chunk_cycles,74296
 lze-lp-base,cell_area_um2,12693.3
 lze-lp-base,core_area_um2,53214.7
