@@ -634,6 +634,16 @@ class-report:
 		> $(BUILD)/final/class_report.log 2>&1 || { tail -20 $(BUILD)/final/class_report.log; echo "class-report: FAIL"; exit 1; }
 	cat $(BUILD)/final/class_paths_$(CORE_PERIOD_NS).rpt
 
+# Worst setup path (slow corner) and hold path (fast corner) of each timing class of the 1.25 GHz plan on the
+# finished layout as it stands, with the hold cells on each, one corner a session
+.PHONY: class-paths
+class-paths:
+	test -f $(BUILD)/final/lze.odb -a -f $(BUILD)/final/lze.spef || { echo "class-paths: FAIL (no finished layout in $(BUILD))"; exit 1; }
+	for corner in slow fast; do FINAL_DIR=$(BUILD)/final CORNERS=$$corner OUTPUT=$(BUILD)/final/class_paths_$$corner.rpt \
+		$(LAYOUT) flow/class_paths.tcl > $(BUILD)/final/class_paths_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/class_paths_$$corner.log; echo "class-paths: FAIL"; exit 1; }; done
+	cat $(BUILD)/final/class_paths_slow.rpt $(BUILD)/final/class_paths_fast.rpt
+
 # Enable setup and hold at every clock gate of the finished layout, worst of each kind
 .PHONY: gate-report
 gate-report:

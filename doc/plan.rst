@@ -1686,7 +1686,7 @@ Levers in order
    * - Hold repair rule: no hold cell on a net under the setup floor
      - 37 to 79 ps where the cells stand today
      - RAM, out_tready, sequencer, token check
-   * - Synthesis at 800 ps, then Vt and size of the bound's and the update's cones by setup repair
+   * - Vt and size of the bound's and the update's cones by setup repair at 800 ps
      - 25 to 45 ps (nine LVT full adders in a chain, about 20% faster in SLVT)
      - Bound, range coder, RAM
    * - The packer's output skid by the east edge
@@ -1745,6 +1745,9 @@ cannot grow, leaving about 177 um2 to 58.00%. An update for every slot of the pr
 held in reserve is the output skid's entry register, which may load on the input handshake alone. If it is
 taken, it is the grade's own patch on the narrow copy, with the report lines that call for it and its area in
 the ledger first, and the locked bench, the four-state reset check, the SRAM access check and the gate check
-must pass on it. Synthesis at 800 ps changes the start figure by itself, so the floorplan check's utilization
-at placement start on the 1.25 GHz base and the ledger by unit (``scripts/area_by_unit.py``) are in the run
-record.
+must pass on it. Synthesis at 800 ps changes the start figure by itself: the base's netlist of that period
+started at 58.06%, over the window, so the base is synthesized at 869 ps, the same netlist as release 1.5's
+(56.99%), and the layout's repair at 800 ps makes up the rest. The drop keeps the grade's period, since its
+netlist of 869 ps left the scan enable's paths to its lane gates 43 ps short at global route, and its start
+figure is a listed miss below its target either way (58.69% against about 62%). The floorplan check's
+utilization at placement start on both layouts is in the run record.
