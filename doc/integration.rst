@@ -784,3 +784,103 @@ Test
 Every gate's test enable is on scan_en, so shift opens every gate and every bank register takes every shift
 clock. The 16 chains keep their make-up; ``make NARROW=1 scan-check`` shifts all 16 through the finished
 netlist. In capture, a bank takes a clock edge only when it loads, as in the functional mode.
+
+1.25 GHz grade (release 1.6)
+============================
+
+Release 1.6 is release 1.5's narrow low-power design at core_clk 1.25 GHz (0.800 ns): lze-g125-base and
+lze-g125-drop, with release 1.5's function, registers, clock gates, spare field, outline, ports, pins and pin
+order. For the integrator only the clock and the timing views change. Figures here are from the recording run
+r21.
+
+Views: ``make G125=1 VARIANT=base views`` (or ``drop``) writes the hand-off views (GDS, LEF, netlist, SPEF, the
+SDC of each mode and Liberty of each corner, each corner in a session of its own) to
+``build/g125/VARIANT/views/``. The SDCs and the Liberty models carry core_clk at 0.800 ns. The LEF is release
+1.5's outline and pins, so a floorplan made for release 1.5 takes the block unchanged.
+
+What differs for the integrator
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - core_clk period
+     - 0.869 ns
+     - 0.800 ns
+   * - West port budget outside the block (raw_*, tok_*)
+     - 380 ps
+     - 380 ps, the same absolute time
+   * - East port budget outside the block (out_*)
+     - 475 ps
+     - 475 ps, the same absolute time
+   * - ring_clk, scan shift
+     - 5 ns, 10 ns
+     - 5 ns, 10 ns
+   * - Power on the workload run, TT
+     - 153.54 mW (base)
+     - 157.59 mW (base), 158.87 mW (drop)
+   * - Outline, pins, pin order
+     - 279.018 x 192.780 um
+     - unchanged (sign-off's frozen check against the finished narrow base)
+
+The ports are timed from the register nearest the mean clock arrival, as before. Sign-off's reference at SS is
+u_pack_return_data.g_regs.stage[0][51] at 302.7 ps in the base. The port holds at FF are out_tready +6.5 ps, raw_tdata +20.5 ps and tok_tdata +22.7 ps in the
+base, the same in both modes, so a top that adds no more than its own hold uncertainty keeps them.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part (mW)
+     - Release 1.5 base
+     - 1.25 GHz base
+     - Release 1.5 drop
+     - 1.25 GHz drop
+   * - SRAMs, fixed (4 mW each)
+     - 96.00
+     - 96.00
+     - 96.00
+     - 96.00
+   * - SRAMs, dynamic
+     - 27.97
+     - 30.41
+     - 27.90
+     - 30.36
+   * - Flops
+     - 9.94
+     - 10.82
+     - 10.36
+     - 11.24
+   * - Clock tree
+     - 8.96
+     - 9.08
+     - 9.76
+     - 9.55
+   * - Logic
+     - 7.32
+     - 7.94
+     - 7.30
+     - 8.36
+   * - Leakage
+     - 3.35
+     - 3.34
+     - 3.35
+     - 3.36
+   * - Total
+     - 153.54
+     - 157.59
+     - 154.67
+     - 158.87
+
+The sign-off command's power check runs the same workload at each period, 67.01 us at 0.869 ns and 61.67 us at
+0.800 ns, so the SRAMs, flops and logic do the same work in less time.
+
+Lane chunk cycles stay at 74,296 on the workload run, since the decision loop keeps two cycles; at 1.25 GHz a
+chunk takes about 59.4 us.

@@ -7,14 +7,112 @@ byte-aligned LZMA2 stream to the DMA engine on its east edge. A register ring on
 and status. Two revisions share one outline and pin map: the base codes literal, match, short-rep and rep0
 tokens, and the drop adds rep1 to rep3.
 
-![Finished narrow base layout with its clock gates marked](doc/narrow_layout.png)
+![Finished 1.25 GHz base layout with its clock gates marked](doc/g125_layout.png)
 
-The picture is the finished narrow base of release 1.5 (recording run r18, the same DEF as release run r19):
-SRAMs in green, two tiers of four lanes around the central channel, the 344 bank clock gates in yellow, the 16
-SRAM clock gates in cyan and the lane, packer and skid gates in red, all in the channel. `make
-doc/narrow_layout.png` draws it. Release 1.4's low-power base is [doc/lp_layout.png](doc/lp_layout.png),
-release 1.3's finished spare base with its spare groups marked [doc/spare_layout.png](doc/spare_layout.png), and
-release 1.2's routed fast grade base [doc/layout.png](doc/layout.png).
+The picture is the finished 1.25 GHz base of release 1.6 (recording run r21): SRAMs in green, two tiers of four
+lanes around the central channel, the 344 bank clock gates in yellow, the 16 SRAM clock gates in cyan and the
+lane, packer and skid gates in red, all in the channel. `make doc/g125_layout.png` draws it. Release
+1.5's narrow base is [doc/narrow_layout.png](doc/narrow_layout.png), release 1.4's low-power base
+[doc/lp_layout.png](doc/lp_layout.png), release 1.3's finished spare base with its spare groups marked
+[doc/spare_layout.png](doc/spare_layout.png), and release 1.2's routed fast grade base
+[doc/layout.png](doc/layout.png).
+
+## Release 1.6: the narrow low-power design at 1.25 GHz
+
+Release 1.6 runs release 1.5's narrow low-power design at core_clk 1.25 GHz (0.800 ns) for the controller's
+premium part, which keeps release 1.5's die and engine row and allows each engine at most 170 mW on the workload
+run. Both revisions keep release 1.5's function (firmware sees release 1.3's registers, ECO reads 2), its SRAM,
+skid and bank clock gates, its spare field and map, and its outline, ports, pins and pin order (`make G125=1
+VARIANT=base|drop finish`, in `build/g125/VARIANT/`, sign-off configurations lze-g125-base and lze-g125-drop,
+held to the finished narrow base with the outline kept). `G125=1` is off by default, so releases 1.0 to 1.5
+keep building their recorded DEFs. No RTL changed. The [plan](doc/plan.rst)'s section "A 1.25 GHz grade" gives
+release 1.5's sign-off endpoints that fail at 0.800 ns by class and revision (118 base, 232 drop), the hold
+cells on each class's worst path, the levers and the hold repair rule, and the
+[design review](doc/design_review.rst) cases G1 to G4 name their tests.
+
+- Hold repair rule (`g125/stage.tcl`, in the tree, routing and timing ECO stages): a hold cell goes only on a net
+  with at least 50 ps of setup slack at SS before it goes in. Cells on nets under that are taken out, those nets
+  are kept from the released hold repair, and each end that still misses gets a BUFx2 at the last pin of its
+  path over the floor, on the short branch before it meets the long path. Release 1.5's base RAM path carried
+  two hold cells (79.1 ps) and now carries none; the drop's out_tready path went from two (59.5 ps) to one.
+- Setup repair at 0.800 ns with every threshold flavor closes the bound, update and sequencer classes. The base
+  is synthesized at 0.869 ns, the same netlist as release 1.5's, so that it starts placement at 56.99%; its
+  netlist of 0.800 ns started at 58.06%. The drop is synthesized at 0.800 ns.
+- The tree stage is release 1.5's. It also turns a scan chain that would end on a synchronizer's first stage.
+
+Figures of r21 (sign-off command at SS for setup and FF for hold, with extracted parasitics; clock, threshold,
+floorplan and gate figures from the project's scripts on the same layouts), beside release 1.5's:
+
+| Target | Limit | 1.25 GHz base | 1.25 GHz drop | Release 1.5 base | Release 1.5 drop |
+| --- | --- | --- | --- | --- | --- |
+| core_clk period, functional mode | 0.800 ns (release 1.5: 0.869 ns) | 0.800 ns | 0.800 ns | 0.869 ns | 0.869 ns |
+| Power at TT, workload run | at most 170 mW (release 1.5: 160) | 157.59 mW | 158.87 mW | 153.54 mW | 154.67 mW |
+| Setup at SS, func | no negative slack | +14.1 ps | +20.2 ps | +46.0 ps | +26.9 ps |
+| Hold at FF, every mode | no negative slack | +5.0 ps | +6.6 ps | +9.6 ps | +13.9 ps |
+| Scan shift setup at SS | no negative slack | +490 ps | +551 ps | +510 ps | +589 ps |
+| Static IR drop, VDD (VSS) | at most 3% | 0.492% (0.497%) | 0.613% (0.485%) | 0.489% (0.384%) | 0.484% (0.358%) |
+| Worst bank gate enable setup at SS, hold at FF (flow's extraction) | no negative slack | +92.7, +79.7 ps | +79.0, +74.8 ps | +128.9, +71.0 ps | +119.8, +65.4 ps |
+| core_clk insertion at SS, every gated flop, SRAM pin and spare flop among the sinks | at most 380 ps | 358.7 ps | 356.8 ps | 362.8 ps | 356.0 ps |
+| core_clk skew at SS | at most 60 ps | 66.9 ps (listed miss) | 50.6 ps | 56.1 ps | 52.0 ps |
+| SLVT share of cells | at most 25% | 12.75% | 14.60% | 13.27% | 13.47% |
+| Utilization at placement start, spares included | 57% base (one point), about 62% drop | 56.99% | 58.69% (listed miss) | 56.99% | 58.02% (listed miss) |
+| Spare field, coverage | at most 80 um2, 25 um | 76.54 um2, 23.16 um | 76.54 um2, 23.19 um | 76.54 um2, 23.18 um | 76.54 um2, 23.08 um |
+| Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
+| Die, ports, pins, pin order | the finished narrow base, outline kept | 53,789 um2, frozen: 0 changes | 0 changes | 53,789 um2 | (against release 1.4's base) |
+
+Release 1.5's IR drop figures are from run r20, which ran the sign-off command's drop and power checks on
+release 1.5's layouts (the same DEFs as `runs/narrow.md5`).
+
+SLVT cells by unit (`scripts/vt_by_unit.py`): release 1.5's base went from 9.89% to 13.27% against release 1.4
+because the clock tree took 1,030 more SLVT cells (the 344 bank gates and their buffers), the range coder 528
+and the packer 490, while the bank gates took 9,173 cells out, few of them SLVT. The 1.25 GHz base has 9,977
+SLVT cells of 78,263 (12.75%): the range coder 2,713 (24.5% of its cells), the probability unit 1,393, the
+clock tree 1,794, the packer 994, each lane's other units less. The drop has 11,846 of 81,120 (14.60%).
+
+Power by part (mW, `scripts/power_table.py` on the power check's instance figures):
+
+| Part | 1.25 GHz base | 1.25 GHz drop | Release 1.5 base | Release 1.5 drop |
+| --- | --- | --- | --- | --- |
+| SRAMs, fixed (4 mW each, added by the check) | 96.00 | 96.00 | 96.00 | 96.00 |
+| SRAMs, dynamic | 30.41 | 30.36 | 27.97 | 27.90 |
+| Flops | 10.82 | 11.24 | 9.94 | 10.36 |
+| Clock tree | 9.08 | 9.55 | 8.96 | 9.76 |
+| Logic | 7.94 | 8.36 | 7.32 | 7.30 |
+| Leakage | 3.34 | 3.36 | 3.35 | 3.35 |
+| Total | 157.59 | 158.87 | 153.54 | 154.67 |
+
+The workload run takes 61.67 us at 0.800 ns against 67.01 us at 0.869 ns, so the SRAMs' access energy, the
+flops and the logic draw about 8.7% more power for the same work; sizing and repair at the shorter period add
+the rest of the logic row. Leakage is nearly unchanged, since the base's SLVT share fell.
+
+What stays open:
+
+- The base's core_clk skew is 66.9 ps against 60 ps on the project's clock check, listed in
+  [signoff/pending](signoff/pending) after three attempts at the tree stage (run record r20); sign-off's own
+  clock items pass. Lane 4's unit tree starts at about 292 ps and lane 0's leveled bank branches end at about
+  359 ps, and the figure moved between 62.2 and 66.9 ps in builds that differed only in a scan chain's end.
+- The drop's utilization miss stands as listed: 58.69% in the 1.25 GHz drop.
+- The thinnest margins: base setup +14.1 ps (the bound) and hold +5.0 ps (the token check), with out_tready's
+  hold at +6.5 ps; drop setup +20.2 ps and hold +6.6 ps. Sign-off now times the ports from a packer register
+  (302.7 ps at SS) rather than a lane register (319.0 ps in release 1.5), and the port holds moved with it:
+  out_tready +6.5, raw_tdata +20.5 and tok_tdata +22.7 ps at FF in the base (release 1.5: +9.6, +14.2, +16.8).
+- The hold rule is a floor before a cell goes in, so cells that went in on nets with 50 ps or more take their
+  own delay out of it: the drop's worst RAM path carries one BUFx2 (54.4 ps) at +21.1 ps, and its out_tready
+  path one BUFx4 (40.4 ps) at +20.5 ps (flow's extraction).
+- The base and the drop are synthesized at different periods (0.869 and 0.800 ns), as above.
+
+The recording run r21 ([record](runs/r21-release-1.6-recording.rst)) is `make signoff SIGNOFF_FLAGS=--record` on
+da8d728 in the working checkout, 2,362 s:
+
+    SIGNOFF PASS lze-g125-base: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS lze-g125-drop: 30 passed; not applicable: antenna, rebuilt, levels, record
+    make signoff: 2362 s, PASS
+
+Releases 1.0 to 1.5 built to their fourteen recorded DEFs in it, and every own check passed on both layouts,
+the base's clock check as its listed skew miss. The release run r22 (`make signoff` once from a fresh clone of
+d075ddb with `build/` empty) and CI from a fresh clone of d075ddb with an empty HOME were running when this
+README was committed; until a later README commit gives their results, release 1.6 is signed off by the
+recording run only, not by a release run.
 
 ## Release 1.5: bank clock gates and a narrower outline
 
@@ -58,6 +156,7 @@ floorplan and gate figures from the project's scripts on the same layouts), besi
 | core_clk skew at SS | at most 60 ps | 56.1 ps | 52.0 ps | 38.3 ps | 52.2 ps |
 | SLVT share of cells | at most 25% | 13.27% | 13.47% | 9.89% | 9.11% |
 | Utilization at placement start, spares included | 57% base (one point), about 62% drop | 56.99% | 58.02% (listed miss) | 57.71% | 58.78% (listed miss) |
+| Static IR drop, VDD (VSS), run r20 | at most 3% | 0.489% (0.384%) | 0.484% (0.358%) | not recorded | not recorded |
 | Spare field, coverage | at most 80 um2, 25 um | 76.54 um2, 23.18 um | 76.54 um2, 23.08 um | 72.93 um2, 23.43 um | 72.93 um2, 23.37 um |
 | Lane chunk cycles, workload run | at most 74,400 | 74,296 | 74,296 | 74,296 | 74,296 |
 | Ports, pin order, pins that stay | the finished low-power base | frozen: 0 changes | 0 changes | (release 1.1's) | (release 1.1's) |
@@ -530,11 +629,12 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks; for release 1.4, the low-power copy, its status bench, reset check, access check, gate check, mutant tests and proofs, lock, design and bench of both revisions, and the low-power base's flow with its MD5 and checks; for release 1.5, the narrow copy, its status bench, reset check, access check, gate check, mutant tests and load_done proof, lock, design and bench of both revisions, and the narrow base's flow with its MD5 and checks. Prints one line a check and `N passed, N failed`. |
+| `make test` | The test command: model tests, the four-state reset check, bench, coverage and mutants of both release 1.0 revisions, the flow of both through routing and GDS, the early sign-off, their flow, clock, threshold, floorplan, scan and equivalence checks, the drop's frozen pin check against the base; for ECO 1 the patched copy, its model tests, the wrap bench, the reset check, lock, design and bench of both ECO revisions, and the ECO stage of the base with its own checks; MD5 checks of every released DEF it builds; for the fast grade, lock, design and bench of both revisions and the base's whole flow with its checks; for release 1.3, ECO 2's copy, model tests, status bench, reset check, lock, design and bench of both ECO 2 revisions, and the spare base's flow with its ECO 2 stage, MD5s and checks; for release 1.4, the low-power copy, its status bench, reset check, access check, gate check, mutant tests and proofs, lock, design and bench of both revisions, and the low-power base's flow with its MD5 and checks; for release 1.5, the narrow copy, its status bench, reset check, access check, gate check, mutant tests and load_done proof, lock, design and bench of both revisions, and the narrow base's flow with its MD5 and checks; for release 1.6, the lane power-up bench and its fault, lock, design and bench of both 1.25 GHz revisions, and the 1.25 GHz base's flow with its MD5 and checks. Prints one line a check and `N passed, N failed`. |
 | `make VARIANT=base finish` | Release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS of one revision (`base` or `drop`). |
 | `make ECO=1 VARIANT=base finish` | ECO 1: the patched copy and its synthesis, release 1.0's database at four threads with its hash checked, the ECO stage, fill and GDS, in `build/eco/VARIANT/`. |
 | `make ECO=1 VARIANT=base views` | Hand-off views of an ECO revision in `build/eco/VARIANT/views/`: GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF and the SDC of each mode (see the [integration notes](doc/integration.rst)). Without `ECO=1`, release 1.0's. |
-| `make signoff` | Release 1.5: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.4 and comparing their twelve DEFs with `eco/start.md5`, `eco/finished.md5`, `runs/fast.md5`, `runs/spare.md5`, `runs/eco2.md5` and `runs/lp.md5`, the narrow layout's flow at four threads and its DEF against `runs/narrow.md5`, its views and own checks, and `signoff run --release` on it (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff` | Release 1.6: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.5 and comparing their fourteen DEFs with `eco/start.md5`, `eco/finished.md5`, `runs/fast.md5`, `runs/spare.md5`, `runs/eco2.md5`, `runs/lp.md5` and `runs/narrow.md5`, the 1.25 GHz layout's flow at four threads and its DEF against `runs/g125.md5`, its views and own checks, and `signoff run --release` on it (7 cores each, `SIGNOFF_THREADS`). `SIGNOFF_FLAGS=--record` makes it the recording run. Logs go to `build/release/`. |
+| `make signoff-1.5` | Release 1.5's run of the narrow layouts (2,643 s in run r19). |
 | `make signoff-1.4` | Release 1.4's run of the low-power layouts (51 minutes in run r17). |
 | `make signoff-1.3` | Release 1.3's run of the spare and ECO 2 layouts (62 minutes in run r15). |
 | `make signoff-1.2` | Release 1.2's run of the fast grade (78 minutes in run r13). |
@@ -544,6 +644,8 @@ platform under `$FLOW_HOME`. Build outputs go to `build/`.
 | `make GRADE=fast ECO2=1 VARIANT=base finish` | ECO 2 on the finished spare layout (built at four threads and checked by MD5 first) in `build/eco2/VARIANT/`; `eco2-file` derives the ECO file again and compares it with the committed one; the checks take `GRADE=fast ECO2=1`. |
 | `make LP=1 VARIANT=base finish` | The low-power layout of a revision in `build/lp/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check` and `grade-config` take `LP=1` too. |
 | `make NARROW=1 VARIANT=base finish` | The narrow layout of a revision in `build/narrow/VARIANT/`; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check`, `gate-check`, `gate-report`, `mutant-tests`, `load-done-proof` and `grade-config` take `NARROW=1` too. |
+| `make G125=1 VARIANT=base finish` | The 1.25 GHz layout of a revision in `build/g125/VARIANT/`; the narrow layout's checks take `G125=1` too. |
+| `python3 scripts/slack_classes.py --run build/signoff/NAME --target-ns 0.800`, `make G125=1 class-paths` | Sign-off's setup endpoints by timing class judged at another period, with the port holds; the worst path of each class with its hold cells (`flow/class_paths.tcl`). |
 | `python3 scripts/bank_census.py --netlist ... --activity ...`, `python3 scripts/area_by_unit.py --before DEF --after DEF` | The bank census of a synthesized netlist, and the area ledger by unit between two layouts. |
 | `python3 scripts/power_table.py --run build/signoff/lze-lp-base --def build/lp/base/final/lze.def` | Power by part from a sign-off run's instance figures; several `--run`, `--def` and `--label` give columns side by side. |
 | `python3 -m pytest -q tests/test_model.py` | The reference model's tests alone. |
