@@ -828,8 +828,9 @@ What differs for the integrator
      - unchanged (sign-off's frozen check against the finished narrow base)
 
 The ports are timed from the register nearest the mean clock arrival, as before. Sign-off's reference at SS is
-u_pack_return_data.g_regs.stage[0][51] at 302.7 ps in the base. The port holds at FF are out_tready +6.5 ps, raw_tdata +20.5 ps and tok_tdata +22.7 ps in the
-base, the same in both modes, so a top that adds no more than its own hold uncertainty keeps them.
+u_pack_return_data.g_regs.stage[0][51] at 302.7 ps in the base, a packer register, where release 1.5's was a
+lane register at 319.0 ps. The port holds at FF are out_tready +6.5 ps, raw_tdata +20.5 ps and tok_tdata
++22.7 ps in the base (release 1.5: +9.6, +14.2 and +16.8 ps), the same in both modes.
 
 Power
 -----

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the slow (setup) and fast (hold) corners
-in functional mode, in ps; the fast grade's rows (r12 to r19) at core_clk 0.869 ns, the others at 0.952 ns.
+in functional mode, in ps; the fast grade's rows (r12 to r19) at core_clk 0.869 ns, the 1.25 GHz rows (r20 on) at 0.800 ns, the others at
+0.952 ns.
 Each run has a record beside this table.
 
 .. list-table::
@@ -388,3 +389,43 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,309 cells, 53,789 die
+   * - r20
+     - da8d728
+     - 1.25 GHz base
+     - attempts, sign-off timing of attempt 3
+     - +15.8 (sign-off)
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 12,264 cells, 53,789 die
+   * - r20
+     - da8d728
+     - 1.25 GHz drop
+     - attempts, whole sign-off of attempt 3 (all but record)
+     - +20.2 (sign-off)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,303 cells, 53,789 die
+   * - r21
+     - da8d728
+     - 1.25 GHz base
+     - recording sign-off, PASS
+     - +14.1 (sign-off)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,045 cells, 53,789 die
+   * - r21
+     - da8d728
+     - 1.25 GHz drop
+     - recording sign-off, PASS
+     - +20.2 (sign-off)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,303 cells, 53,789 die
