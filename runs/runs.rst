@@ -429,3 +429,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,303 cells, 53,789 die
+   * - r22
+     - d075ddb
+     - 1.25 GHz base
+     - release sign-off, PASS
+     - +14.1 (sign-off)
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 12,045 cells, 53,789 die
+   * - r22
+     - d075ddb
+     - 1.25 GHz drop
+     - release sign-off, PASS
+     - +20.2 (sign-off)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,303 cells, 53,789 die

@@ -109,10 +109,21 @@ da8d728 in the working checkout, 2,362 s:
     make signoff: 2362 s, PASS
 
 Releases 1.0 to 1.5 built to their fourteen recorded DEFs in it, and every own check passed on both layouts,
-the base's clock check as its listed skew miss. The release run r22 (`make signoff` once from a fresh clone of
-d075ddb with `build/` empty) and CI from a fresh clone of d075ddb with an empty HOME were running when this
-README was committed; until a later README commit gives their results, release 1.6 is signed off by the
-recording run only, not by a release run.
+the base's clock check as its listed skew miss.
+
+### Release run of release 1.6
+
+Run r22 ([record](runs/r22-release-1.6.rst)) is `make signoff` once from a fresh clone of d075ddb with `build/`
+empty, 3,875 s. Releases 1.0 to 1.5 rebuilt to their fourteen recorded DEFs, the 1.25 GHz layouts to r21's
+(`runs/g125.md5`), every own check passed on both layouts (the base's clock check as its listed miss), and:
+
+    SIGNOFF PASS lze-g125-base: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS lze-g125-drop: 31 passed; not applicable: antenna, rebuilt, levels
+    make signoff: 3875 s, PASS
+
+CI (`.ci/run`, which runs `make test`) passed from a fresh clone of d075ddb with an empty HOME: 125 passed, 0
+failed, in 1,359 s, beside the release run on the same machine. Release 1.6 is the commit that carries this
+README; its layouts build from d075ddb, and the later commits change documents and run records only.
 
 ## Release 1.5: bank clock gates and a narrower outline
 
