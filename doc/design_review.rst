@@ -6,8 +6,8 @@ The plan was checked before design work by working concrete cases through it, an
 shown are listed here as DR1 to DR11 with their fixes. Later changes to the architecture were checked the same
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
 against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
-P4), the plan of release 1.5, clock gating and a narrower outline (N1 to N4), and the plan of release 1.6, a
-1.25 GHz grade (G1 to G4). Tests are named by their
+P4), the plan of release 1.5, clock gating and a narrower outline (N1 to N4), the plan of release 1.6, a
+1.25 GHz grade (G1 to G4), and the plan of release 1.7, lane tree leveling at 1.25 GHz (L1 to L3). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -368,3 +368,37 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        worst paths.
      - The drop's worst write-data paths with their hold cells counted (``flow/class_paths.tcl``), before and
        after, in the run record of release 1.6
+   * - L1
+     - Release 1.6's leveling kept a step if the branch ended nearer its target. In the base's log lane 5 went
+       from 23.6 ps early to 9.5 ps late, lane 3 from 21.0 ps early to 18.1 ps late and lane 0 from 20.7 ps
+       early to 19.6 ps late: each is nearer, so each is kept and the base stays near 66.9 ps. Branches without
+       a step moved 4 to 11 ps between rounds, so one before-and-after pair is noisy.
+     - high
+     - One numeric target per revision, written to the log. Each root tries no step, a BUFx2, a BUFx4 and both,
+       measured after a detailed placement with every other cell locked, keeps the smallest error among the
+       options that end no more than 8 ps late, and is accepted within 8 ps either way.
+     - The tree stage's log of the target, each root's options and its chosen steps for both revisions, and the
+       clock check on extraction (``make G125B=1 clocks``), in the run record of release 1.7
+   * - L2
+     - Lane roots cannot reach the sinks that set the extremes. Bank and SRAM gates hang on their pair's gate
+       buffer tree at the spine tap, and bank leveling only adds delay. Lane 0's byte FIFO banks have no
+       leveling buffer and are the latest branches on the stage's estimates; the taps differ too (per-unit reset
+       registers of lanes 2 and 3, the ungated packer control and west bus branch).
+     - high
+     - Every branch kind is leveled with the same steps (tap buffers, pair gate trees, lane roots, bank, SRAM and
+       skid gates). A gated branch far over the others has its part of the tree rebuilt. The stage prints the
+       floor before it chooses a target and stops over 42 ps, and levels on estimates that read the extraction
+       rules. One leveling of the roots on the extracted arrivals is allowed after routing.
+     - The floor, rebuild and target lines of the tree stage, and the clock check's earliest and latest sinks and
+       per-lane medians on both layouts (``scripts/clock_report.py --groups``), in the run record of release 1.7
+   * - L3
+     - Sign-off's port reference is the register nearest the mean arrival at each corner. Bringing the late
+       lanes down 21 to 29 ps would move the mean about 10 ps at SS and 4 to 7 ps at FF, and take out_tready's
+       FF hold from +6.5 ps to between +2.7 and -0.1 ps; its setup of about +20 ps is under the hold rule's
+       50 ps floor, so no hold cell can go in.
+     - medium
+     - Every branch, the packer's and the output skid's included, goes to one target, so the skid registers move
+       with the reference. The tree stage computes the mean and the reference on the new arrivals at both
+       corners and refuses a result with out_tready's hold at the fast corner under +5 ps.
+     - Sign-off's reference line and the port holds of out_tready, raw_tdata and tok_tdata at FF in both modes,
+       before (release 1.6) and after, in the run record of release 1.7

@@ -1751,3 +1751,100 @@ started at 58.06%, over the window, so the base is synthesized at 869 ps, the sa
 netlist of 869 ps left the scan enable's paths to its lane gates 43 ps short at global route, and its start
 figure is a listed miss below its target either way (58.69% against about 62%). The floorplan check's
 utilization at placement start on both layouts is in the run record.
+
+Lane tree leveling at 1.25 GHz
+==============================
+
+Release 1.7 is release 1.6's 1.25 GHz design with its clock tree leveled again, so that the base meets the
+60 ps skew limit of the project's clock check, which release 1.6 missed (66.9 ps at SS on extraction, a listed
+miss). Nothing else changes: the same netlists (base synthesized at 0.869 ns, drop at 0.800 ns), function,
+gates, spare field and map, floorplan and placement, outline, ports, pins and pin order, and the same locked
+1.25 GHz limits. The layouts get sign-off configurations of their own, ``lze-g125b-base`` and
+``lze-g125b-drop``, which include those limits unchanged and keep ``[frozen]`` against the finished narrow base
+with the outline, so release 1.6's configurations and records stay as they are. The setting ``G125B=1`` starts
+from the grade's placed database (``build/g125/VARIANT/place``) and runs the grade's tree stage with
+``g125b/cts.patch``, whose leveling is ``g125b/level.tcl``, then the grade's routing and timing ECO stages. It
+is off by default, so releases 1.0 to 1.6 keep building their recorded DEFs (``runs/g125.md5`` included).
+
+Where the skew comes from
+-------------------------
+
+In release 1.6's finished base the per-lane median clock arrival at SS on extraction is 307.0 to 309.8 ps in
+lanes 1, 2, 4 and 7 and 329.4 to 337.7 ps in lanes 0, 3, 5 and 6, one lane of each pair; the packer's median
+is 308.3 ps and the ingress's 312.1 ps. The earliest sink is lane 4's pack_data (291.8 ps), the latest a word
+byte bank register in lane 0 (358.7 ps). Release 1.5's branch leveling, kept for release 1.6, gives a branch one
+BUFx4 ahead of its root while its mean arrival is more than 14 ps before the latest branch, assuming 25 to
+33 ps for the buffer. Ahead of a lane gate it added 33 to 40 ps, since the buffer was legalized where
+``insert_buffer`` put it and the detailed placement between rounds moved other cells: lane 3 went from 326.4 to
+365.5 ps on the tree stage's estimates, lane 6 from 332.1 to 370.6 ps, and branches without a step moved 4 to
+11 ps between rounds. Four lanes ended 8 to 23 ps late and four 7 to 13 ps early. The bank and SRAM gates
+hang on their pair's gate buffer tree at the spine tap, and their leveling could only add delay to reach their
+lane's registers, so a late lane root made its banks late as well.
+
+The tree stage's estimates add to this. It prices clock wires as M5 (``set_wire_rc -clock -layer M5``). On
+release 1.6's finished base those estimates put every register's clock arrival 26.3 ps over extraction on
+average, with a deviation of 3.5 ps and 17 to 37 ps by branch, so the stage leveled branches against errors of
+its own model. With the extraction rules read (``set_extraction_rules_file``, which makes the router's
+estimates foretell extraction), the same estimates are 16.0 ps over extraction with a deviation of 1.4 ps
+(6 to 22 ps). On M5 estimates lane 0's byte FIFO banks and its current-byte bank read 378 to 381 ps, the
+latest of all, while on extraction they were 338 to 340 ps; on the rules' estimates they read 365 to 368 ps,
+still 20 ps over the 90th percentile of the gated branches (347 ps), because their registers stand 50 to 60 um
+from the channel behind an x1 gate and two levels of the tool's buffers.
+
+Leveling
+--------
+
+The leveling reads the extraction rules while it works and gives the rest of the stage the tree stage's wire
+model back. It finds the roots from the spine: the tap buffers of the ungated registers, the lane and packer
+gates, the gate group buffers (the SRAM and bank gates of each lane pair, and the ingress skid gates), and under
+the groups every bank, SRAM and skid gate. A branch's sinks are the register and SRAM clock pins under its root,
+through buffers, down to the next gate.
+
+#. Rebuild. A gated branch whose mean is more than 10 ps over the 90th percentile of the gated branch means has
+   its part of the tree rebuilt, if it has at most 24 registers: the buffers under its gate go, and the gate,
+   an ICGx4 where it stands, drives the long wire and its registers itself. In the base that is meant for lane 0's two
+   byte FIFO banks and its current-byte bank; the run record gives where they ended.
+#. Floor. Each sink's offset from its own branch mean is a spread that no step at a root moves. The floor, the
+   spread of those offsets, is written to the log, and the stage stops if it is over 42 ps.
+#. Target. One number per revision: the latest branch mean with no step, since a step only adds delay. It is
+   written to the log with the branch that sets it.
+#. Steps. Roots on the spine first, then the gates under the groups. Each root tries no step, a BUFx2, a BUFx4
+   and both (LVT cells), each measured after a detailed placement in which the clock tree's cells are locked
+   and logic cells may give way a few sites, so that the new buffer stands by its root's cell, the net above
+   keeps its shape, and no branch without a new cell moves. A root keeps
+   the option with the smallest error among those that end no more than 8 ps late: an option that ends later
+   is never kept because it is nearer, since no later step can take delay away (review case L1). A group root
+   is judged by its latest gate branch. A root within 8 ps of the target either way is accepted; the others
+   take another round from where they stand, three rounds a level, and both levels take a second pass, which
+   takes up what the steps moved once they stood together. Every root's options, errors and chosen step are
+   in the log.
+#. Report. The stage writes every branch's mean against the target, its steps, and the earliest and latest
+   sinks with their spread, before and after leveling and once more after the scan chains' ends are turned.
+
+After routing the flow's extraction gives the arrivals again (``make G125B=1 clocks``). Where the figure is
+over 50 ps, one more leveling of the roots on the extracted arrivals is allowed as a scripted stage before the
+timing ECO. The figure to reach is the project's clock check on extraction at SS over every register, SRAM
+clock pin and spare flop: at most 50 ps on both revisions, since the figure moved by 4.7 ps between builds that
+differed only in a scan chain's end, and insertion at most 380 ps.
+
+Ports and hold
+--------------
+
+Sign-off times the ports from the register nearest the mean clock arrival at each corner. The late lanes hold
+5,928 of the 15,138 registers, so bringing them down would move that mean earlier, but this leveling brings
+every branch up to one target and the packer and the output skid with them. The reference and the output
+skid's registers then move together (review case L3). At the end of the tree stage, on the rules' estimates, the
+stage writes the mean arrival at both corners, the reference register and its arrivals, and the hold slack at
+the fast corner from out_tready, raw_tdata and tok_tdata. Its constraints leave scan_en free, so these paths
+hold those of both modes. A result that leaves out_tready under +5 ps is refused: the stage stops and keeps
+the database aside. The out_tready class has about 20 ps of setup, under the 50 ps floor of the hold repair
+rule, which stays as in release 1.6, so its nets can take no hold cell and the tree must keep that hold.
+
+Power and area
+--------------
+
+Raising the early branches to the target adds clock buffers (one to four LVT buffers on most roots, a few
+hundred in all) and some insertion: the target sits near the latest branches, so insertion stays under the
+380 ps limit. The buffers ahead of bank and SRAM gates toggle every cycle, a BUFx2 with its short net about
+1.2 uW at 1.25 GHz, so a few hundred of them are well under a milliwatt, against release 1.6's 157.6 mW (base)
+and 158.9 mW (drop) and the 170 mW goal. No RTL changes, so area at placement start is release 1.6's.
