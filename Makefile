@@ -13,6 +13,17 @@ GRADE_PERIOD_NS_fast := 0.869
 # 1.25 GHz grade (G125=1): the narrow layouts at core_clk 0.800 ns in release 1.5's outline, pins and spare field,
 # with the grade's settings in g125/settings.tcl over the narrow ones and its stage scripts made from the narrow
 # ones (g125/stage.tcl sourced after the constraints)
+# Release 1.7 (G125B=1): release 1.6's 1.25 GHz layout with its clock tree leveled again. The same netlist,
+# floorplan and placement (the grade's placed database, build/g125/VARIANT/place), then the grade's tree stage with
+# g125b/cts.patch, whose leveling is g125b/level.tcl, and the grade's routing and timing ECO stages.
+ifeq ($(G125B),1)
+override G125 := 1
+BUILD ?= build/g125b/$(VARIANT)
+CHECKS ?= build/checks/g125b-$(VARIANT)
+PLACE_BUILD := build/g125/$(VARIANT)
+CTS_SCRIPT := build/g125b/flow/cts.tcl
+G125B_FILES := g125b/level.tcl tools/estimate_hooks.tcl
+endif
 ifeq ($(G125),1)
 override NARROW := 1
 CORE_PERIOD_NS := 0.800
@@ -24,7 +35,7 @@ SYNTH_PERIOD_NS := $(if $(filter base,$(VARIANT)),0.869,0.800)
 BUILD ?= build/g125/$(VARIANT)
 CHECKS ?= build/checks/g125-$(VARIANT)
 GRADE_SETTINGS := g125/settings.tcl
-CTS_SCRIPT := build/g125/flow/cts.tcl
+CTS_SCRIPT ?= build/g125/flow/cts.tcl
 ROUTE_SCRIPT := build/g125/flow/route.tcl
 ROUTE_ECO_SCRIPT := build/g125/flow/route_eco.tcl
 G125_FILES := g125/stage.tcl
@@ -133,11 +144,13 @@ FLOORPLAN_DEF ?= build/$(VARIANT)/floorplan/lze.def
 endif
 
 BUILD ?= build/$(VARIANT)
+# Synthesis, floorplan and placement are those of PLACE_BUILD, which is BUILD but for release 1.7
+PLACE_BUILD ?= $(BUILD)
 RTL ?= $(SOURCE_RTL)
 TESTBENCHES ?= tb
 ROUTED ?= $(BUILD)/route/lze.odb
-PLACED_DEF ?= $(BUILD)/place/lze.def
-FLOORPLAN_DEF ?= $(BUILD)/floorplan/lze.def
+PLACED_DEF ?= $(PLACE_BUILD)/place/lze.def
+FLOORPLAN_DEF ?= $(PLACE_BUILD)/floorplan/lze.def
 
 include tools/tools.mk
 include tests/checks.mk
@@ -157,9 +170,9 @@ KIT_LEFS = $(addprefix $(KIT)/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
 .PHONY: all synth floorplan place picture check cts route finish views clocks clean FORCE
 all: place picture check
 
-synth: $(BUILD)/synth/lze.v
-floorplan: $(BUILD)/floorplan/lze.odb
-place: $(BUILD)/place/lze.odb
+synth: $(PLACE_BUILD)/synth/lze.v
+floorplan: $(PLACE_BUILD)/floorplan/lze.odb
+place: $(PLACE_BUILD)/place/lze.odb
 picture: $(BUILD)/placed.png
 cts: $(BUILD)/cts/lze.odb
 route: $(BUILD)/route/lze.odb
@@ -180,46 +193,50 @@ check: $(if $(filter 1,$(ECO2)),,$(PLACED_DEF)) $(if $(filter 1,$(SPARES) $(ECO2
 # Each stage reruns only when the hash of its inputs changes
 $(BUILD)/%/inputs.sha: FORCE
 	@python3 scripts/stage_hash.py $@ $(STAGE_INPUTS)
+ifneq ($(PLACE_BUILD),$(BUILD))
+$(PLACE_BUILD)/%/inputs.sha: FORCE
+	@python3 scripts/stage_hash.py $@ $(STAGE_INPUTS)
+endif
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
+$(PLACE_BUILD)/synth/inputs.sha: STAGE_INPUTS = VARIANT=$(VARIANT) CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(RTL) $(CONSTRAINTS) \
 	tools/synth.tcl tools/tools.mk $(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) $(NARROW_SYNTH)
-$(BUILD)/synth/lze.v: $(BUILD)/synth/inputs.sha
+$(PLACE_BUILD)/synth/lze.v: $(PLACE_BUILD)/synth/inputs.sha
 	LZE_CORE_PERIOD_NS=$(SYNTH_PERIOD_NS) $(TIMED) $(SYNTHESIS) $(@D) $(SYNTHESIS_ARGS) $(RTL) > $(@D)/synth.log 2>&1 \
 		|| (tail -20 $(@D)/synth.log; exit 1)
 	python3 scripts/netlist_stats.py $@ | tee $(@D)/stats.rpt
 
 # Floorplan and power grid
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/lze.v
-$(BUILD)/floorplan/inputs.sha: STAGE_INPUTS = $(BUILD)/synth/lze.v $(FLOW_COMMON) flow/floorplan.tcl \
+$(PLACE_BUILD)/floorplan/inputs.sha: $(PLACE_BUILD)/synth/lze.v
+$(PLACE_BUILD)/floorplan/inputs.sha: STAGE_INPUTS = $(PLACE_BUILD)/synth/lze.v $(FLOW_COMMON) flow/floorplan.tcl \
 	flow/macros.py flow/pins.py flow/pdn.tcl
-$(BUILD)/floorplan/lze.odb: $(BUILD)/floorplan/inputs.sha
-	STAGE_DIR=$(@D) NETLIST=$(BUILD)/synth/lze.v $(TIMED) $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+$(PLACE_BUILD)/floorplan/lze.odb: $(PLACE_BUILD)/floorplan/inputs.sha
+	STAGE_DIR=$(@D) NETLIST=$(PLACE_BUILD)/synth/lze.v $(TIMED) $(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 		|| (tail -20 $(@D)/floorplan.log; exit 1)
 	grep "^floorplan:" $(@D)/floorplan.log
 
 # Placement
-$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/lze.odb
-$(BUILD)/place/inputs.sha: STAGE_INPUTS = $(BUILD)/floorplan/lze.odb $(FLOW_COMMON) flow/place.tcl \
+$(PLACE_BUILD)/place/inputs.sha: $(PLACE_BUILD)/floorplan/lze.odb
+$(PLACE_BUILD)/place/inputs.sha: STAGE_INPUTS = $(PLACE_BUILD)/floorplan/lze.odb $(FLOW_COMMON) flow/place.tcl \
 	flow/scan_swap.tcl flow/scan_stitch.tcl flow/reports.tcl
-$(BUILD)/place/lze.odb: $(BUILD)/place/inputs.sha
-	STAGE_DIR=$(@D) FLOORPLAN_DB=$(BUILD)/floorplan/lze.odb FLOORPLAN_DIR=$(BUILD)/floorplan \
+$(PLACE_BUILD)/place/lze.odb: $(PLACE_BUILD)/place/inputs.sha
+	STAGE_DIR=$(@D) FLOORPLAN_DB=$(PLACE_BUILD)/floorplan/lze.odb FLOORPLAN_DIR=$(PLACE_BUILD)/floorplan \
 		$(TIMED) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	cat $(@D)/place.rpt
 
 # Picture of the placed layout
-$(BUILD)/picture/inputs.sha: $(BUILD)/place/lze.odb
-$(BUILD)/picture/inputs.sha: STAGE_INPUTS = $(BUILD)/place/lze.def flow/picture.tcl flow/settings.tcl tools/tools.mk
+$(BUILD)/picture/inputs.sha: $(PLACE_BUILD)/place/lze.odb
+$(BUILD)/picture/inputs.sha: STAGE_INPUTS = $(PLACE_BUILD)/place/lze.def flow/picture.tcl flow/settings.tcl tools/tools.mk
 $(BUILD)/placed.png: $(BUILD)/picture/inputs.sha
-	DEF=$(BUILD)/place/lze.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
+	DEF=$(PLACE_BUILD)/place/lze.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(BUILD)/picture/picture.log 2>&1 \
 		|| (tail -20 $(BUILD)/picture/picture.log; exit 1)
 
 # Clock tree, with repair at both corners
 LATER_STAGES := $(FLOW_COMMON) flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl flow/clock_latency.tcl
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/lze.odb
-$(BUILD)/cts/inputs.sha: STAGE_INPUTS = $(BUILD)/place/lze.odb $(LATER_STAGES) $(CTS_SCRIPT) scripts/clock_report.py
+$(BUILD)/cts/inputs.sha: $(PLACE_BUILD)/place/lze.odb
+$(BUILD)/cts/inputs.sha: STAGE_INPUTS = $(PLACE_BUILD)/place/lze.odb $(LATER_STAGES) $(CTS_SCRIPT) scripts/clock_report.py $(G125B_FILES)
 $(BUILD)/cts/lze.odb: $(BUILD)/cts/inputs.sha
-	STAGE_DIR=$(@D) PLACE_DB=$(BUILD)/place/lze.odb $(TIMED) $(LAYOUT) $(CTS_SCRIPT) > $(@D)/cts.log 2>&1 \
+	STAGE_DIR=$(@D) PLACE_DB=$(PLACE_BUILD)/place/lze.odb $(TIMED) $(LAYOUT) $(CTS_SCRIPT) > $(@D)/cts.log 2>&1 \
 		|| (tail -20 $(@D)/cts.log; exit 1)
 	grep "^timing:" $(@D)/cts.log
 	# The tree is judged on extracted wires (make clocks); on placement estimates a miss is only reported.
@@ -261,11 +278,11 @@ $(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
 		|| (tail -20 $(BUILD)/final/picture.log; exit 1)
 
 # Clock insertion and skew on the extracted layout
-# The 1.25 GHz base's core_clk skew is a listed miss (signoff/pending)
+# Release 1.6's base core_clk skew is a listed miss (signoff/pending); release 1.7 has none
 clocks: $(BUILD)/final/lze.odb
-	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt \
-		$(if $(filter 1,$(G125)),|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
-		--report $(BUILD)/final/clock_check.rpt --allowed '^FAIL core_clk: skew ')
+	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt --groups \
+		$(if $(filter 1,$(G125)),$(if $(filter 1,$(G125B)),,|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
+		--report $(BUILD)/final/clock_check.rpt --allowed '^FAIL core_clk: skew '))
 
 # Hand-off views: GDS, LEF abstract, netlist and SPEF of the finished layout, the SDC of each mode,
 # and Liberty of each corner
@@ -308,18 +325,18 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 # The ECO revisions and the grades are built from the patched copy
 ifneq ($(filter 1,$(ECO))$(GRADE),)
-$(BUILD)/synth/inputs.sha: $(ECO_SRC)/applied
+$(PLACE_BUILD)/synth/inputs.sha: $(ECO_SRC)/applied
 endif
 ifeq ($(ECO2),1)
-$(BUILD)/synth/inputs.sha: build/eco2/src/applied
+$(PLACE_BUILD)/synth/inputs.sha: build/eco2/src/applied
 endif
 ifeq ($(LP),1)
-$(BUILD)/synth/inputs.sha: build/lp/src/applied
+$(PLACE_BUILD)/synth/inputs.sha: build/lp/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
 ifeq ($(NARROW),1)
-$(BUILD)/synth/inputs.sha: build/narrow/src/applied
+$(PLACE_BUILD)/synth/inputs.sha: build/narrow/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
 $(BUILD)/route/inputs.sha: $(ROUTE_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
@@ -383,6 +400,12 @@ build/narrow/flow/cts.tcl: build/lp/flow/cts.tcl narrow/cts.patch
 	cp build/lp/flow/cts.tcl $@
 	patch --no-backup-if-mismatch $@ < narrow/cts.patch > $(@D)/patch_cts.log || { cat $(@D)/patch_cts.log; rm -f $@; exit 1; }
 
+# Release 1.7's tree stage: the grade's with g125b/cts.patch applied to a copy
+build/g125b/flow/cts.tcl: build/g125/flow/cts.tcl g125b/cts.patch
+	mkdir -p $(@D)
+	cp build/g125/flow/cts.tcl $@
+	patch --no-backup-if-mismatch $@ < g125b/cts.patch > $(@D)/patch_cts.log || { cat $(@D)/patch_cts.log; rm -f $@; exit 1; }
+
 # The 1.25 GHz grade's tree, routing and timing ECO stages: the narrow ones with g125/stage.tcl sourced after the
 # constraints, made by scripts/source_after.py
 build/g125/flow/cts.tcl: build/narrow/flow/cts.tcl scripts/source_after.py
@@ -412,11 +435,11 @@ $(BUILD)/start/lze.def: FORCE
 		rm -f $@; exit 1; fi; \
 	echo "eco: start database of $(VARIANT) is release 1.0's (md5 $$actual)"
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/start/lze.def $(BUILD)/synth/lze.v
-$(BUILD)/eco/inputs.sha: STAGE_INPUTS = $(BUILD)/start/lze.def $(BUILD)/synth/lze.v $(LATER_STAGES) \
+$(BUILD)/eco/inputs.sha: $(BUILD)/start/lze.def $(PLACE_BUILD)/synth/lze.v
+$(BUILD)/eco/inputs.sha: STAGE_INPUTS = $(BUILD)/start/lze.def $(PLACE_BUILD)/synth/lze.v $(LATER_STAGES) \
 	flow/eco.tcl flow/eco_patch.py
 $(BUILD)/eco/lze.odb: $(BUILD)/eco/inputs.sha
-	STAGE_DIR=$(@D) START_DEF=$(BUILD)/start/lze.def SYNTH_NETLIST=$(BUILD)/synth/lze.v $(TIMED) $(LAYOUT) \
+	STAGE_DIR=$(@D) START_DEF=$(BUILD)/start/lze.def SYNTH_NETLIST=$(PLACE_BUILD)/synth/lze.v $(TIMED) $(LAYOUT) \
 		flow/eco.tcl > $(@D)/eco.log 2>&1 || (tail -20 $(@D)/eco.log; exit 1)
 	grep "^timing:\|^eco: [^ ]* s$$\|^eco: cells\|^eco: router\|^eco_patch:" $(@D)/eco.log
 
@@ -467,7 +490,7 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))))
+GRADE_CONFIG = $(if $(filter 1,$(G125B)),g125b,$(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))))))
 GRADE_DESIGN = $(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
@@ -549,10 +572,10 @@ $(EQUIV_DIR)/in/netlist.v: $(CHECK_NETLIST)
 	python3 scripts/remove_ports.py $< $@ --port scan_out
 
 # Inner stages of synthesis, which guide the proof
-$(EQUIV_DIR)/in/stages/hints.lec: $(BUILD)/synth/lze.v
+$(EQUIV_DIR)/in/stages/hints.lec: $(PLACE_BUILD)/synth/lze.v
 	rm -rf $(EQUIV_DIR)/in/stages
 	mkdir -p $(EQUIV_DIR)/in
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -r $(PLACE_BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 
 equiv: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v $(EQUIV_DIR)/in/stages/hints.lec tools/equiv.yaml.in
 	$(call equiv_job,lze,$(SLOW_LIBS),$(EQUIV_DIR)/job.yaml)
@@ -662,13 +685,31 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.6: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.5 and compares
-# their finished DEFs with their recorded MD5 sums, builds the 1.25 GHz layout at four threads and compares it with
-# runs/g125.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
-# cores. make signoff SIGNOFF_FLAGS=--record is the recording run.
+# Release 1.7: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.6 and compares
+# their finished DEFs with their recorded MD5 sums, builds the release 1.7 layout (release 1.6's placement with the
+# tree leveled again) at four threads and compares it with runs/g125b.md5, then runs its own checks and the
+# sign-off command on it. Each revision takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the
+# recording run.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/g125b-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
+	scripts/release_g125b.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_g125b.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/g125b-*.md5 > /dev/null 2>&1; then cat build/release/g125b-base.md5 build/release/g125b-drop.md5 \
+		> build/release/g125b.md5; echo "make signoff: release 1.7 DEF MD5s recorded in build/release/g125b.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.6: both revisions side by side from a clean build, as released in run r22. Each rebuilds releases 1.0 to 1.5 and compares
+# their finished DEFs with their recorded MD5 sums, builds the 1.25 GHz layout at four threads and compares it with
+# runs/g125.md5, then runs its own checks and the sign-off command on it. Each revision takes SIGNOFF_THREADS
+# cores. make signoff-1.6 SIGNOFF_FLAGS=--record was its recording run.
+.PHONY: signoff-1.6
+signoff-1.6:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/g125-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_g125.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \

@@ -72,10 +72,11 @@ function_group() {
             --only lock,design,bench -j 4 --out build/signoff/ci-function-narrow-$variant
     done
 
+    # Release 1.7's configurations hold the same design files as release 1.6's
     for variant in base drop; do
-        check g125-config-$variant make G125=1 VARIANT=$variant grade-config
-        check g125-function-$variant signoff run build/g125/signoff/lze_g125_$variant.toml \
-            --only lock,design,bench -j 4 --out build/signoff/ci-function-g125-$variant
+        check g125b-config-$variant make G125B=1 VARIANT=$variant grade-config
+        check g125b-function-$variant signoff run build/g125b/signoff/lze_g125b_$variant.toml \
+            --only lock,design,bench -j 4 --out build/signoff/ci-function-g125b-$variant
     done
 
     check lp-status-wrap make LP=1 status-wrap
@@ -103,19 +104,22 @@ narrow_flow_group() {
     check narrow-equiv-base make $narrow equiv
 }
 
-# The 1.25 GHz base through the whole flow at four threads, against its record, with its checks; its floorplan
-# check comes after the narrow base that its pin contract reads
-g125_flow_group() {
-    g125="G125=1 VARIANT=base"
-    check g125-flow-base make $g125 THREADS=4 finish
-    check g125-md5-base python3 scripts/check_md5.py --record runs/g125.md5 --revision base \
-        --file build/g125/base/final/lze.def --what "1.25 GHz layout base"
-    check g125-flow-results-base python3 scripts/check_flow.py --variant base --build build/g125 \
-        --route-log build/g125/base/route_eco/route_eco.log
-    check g125-clocks-base make $g125 clocks
-    check g125-vt-base make $g125 vt
-    check g125-scan-base make $g125 scan-check
-    check g125-equiv-base make $g125 equiv
+# Release 1.7's base through the whole flow at four threads (release 1.6's synthesis, floorplan and placement,
+# then its own tree stage), against its record, with its checks; its floorplan check comes after the narrow base
+# that its pin contract reads. Release 1.6's finished base left CI with release 1.7, to keep CI near 30 minutes;
+# the release run (make signoff) still builds it and compares it with runs/g125.md5.
+g125b_flow_group() {
+    g125b="G125B=1 VARIANT=base"
+    check g125b-flow-base make $g125b THREADS=4 finish
+    check g125b-md5-base python3 scripts/check_md5.py --record runs/g125b.md5 --revision base \
+        --file build/g125b/base/final/lze.def --what "release 1.7 layout base"
+    check g125b-flow-results-base python3 scripts/check_flow.py --variant base --build build/g125b \
+        --route-log build/g125b/base/route_eco/route_eco.log
+    check g125b-clocks-base make $g125b clocks
+    check g125b-vt-base make $g125b vt
+    check g125b-level-faults-base make $g125b level-faults
+    check g125b-scan-base make $g125b scan-check
+    check g125b-equiv-base make $g125b equiv
 }
 
 # The spare base through the whole flow at four threads, its ECO file derived again, the ECO 2 stage, and the
@@ -190,7 +194,7 @@ flow_group() {
     fast_flow_pid=$!
     lp_flow_group > $results/lp_flow.out 2>&1 &
     lp_flow_pid=$!
-    { narrow_flow_group; g125_flow_group; } > $results/narrow_flow.out 2>&1 &
+    { narrow_flow_group; g125b_flow_group; } > $results/narrow_flow.out 2>&1 &
     narrow_flow_pid=$!
     spare_flow_group > $results/spare_flow.out 2>&1 &
     spare_flow_pid=$!
@@ -220,7 +224,7 @@ flow_group() {
     wait $eco_flow_pid $pins_pid $fast_flow_pid $spare_flow_pid $lp_flow_pid $narrow_flow_pid
     # The narrow base's pin contract reads the finished low-power base
     check narrow-floorplan-base make NARROW=1 VARIANT=base check
-    check g125-floorplan-base make G125=1 VARIANT=base check
+    check g125b-floorplan-base make G125B=1 VARIANT=base check
     cat $results/eco_flow.out $results/pins.out $results/fast_flow.out $results/spare_flow.out $results/lp_flow.out \
         $results/narrow_flow.out
 }

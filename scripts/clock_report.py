@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Checks clock insertion delay and skew over every register and SRAM clock pin, from the flow's latency report."""
 import argparse
+import re
+import statistics
 import sys
 
 CLOCKS = ("core_clk", "ring_clk")
@@ -31,6 +33,34 @@ def read_report(path, corner):
     return pins
 
 
+def group_of(pin):
+    match = re.match(r"g_lane\[(\d+)\]\.", pin)
+    if match:
+        return f"lane {match.group(1)}"
+    for prefix, name in (("u_packer.", "packer"), ("u_ingress.", "ingress")):
+        if pin.startswith(prefix):
+            return name
+    return "other"
+
+
+def group_lines(sinks):
+    """core_clk's earliest and latest sinks and the median arrival of each group"""
+    if not sinks:
+        sys.exit("clock_report.py: no core_clk sinks for --groups")
+    ordered = sorted(sinks.items(), key=lambda item: item[1][1])
+    lines = [f"core_clk: earliest {name} {value:.1f} ps" for name, (kind, value) in ordered[:3]]
+    lines += [f"core_clk: latest {name} {value:.1f} ps" for name, (kind, value) in reversed(ordered[-3:])]
+    groups = {}
+    for pin, (kind, value) in sinks.items():
+        groups.setdefault(group_of(pin), []).append(value)
+    order = sorted(groups, key=lambda name: (not name.startswith("lane"), int(name.split()[1]) if name.startswith("lane") else 0, name))
+    for name in order:
+        values = groups[name]
+        lines.append(f"core_clk: {name:<8} {len(values):>5} sinks, median {statistics.median(values):.1f} ps, "
+                     f"{min(values):.1f} to {max(values):.1f} ps")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="latency report written by flow/clock_latency.tcl")
@@ -38,6 +68,9 @@ def main():
     parser.add_argument("--insertion", type=float, default=380.0, help="largest insertion delay, ps")
     parser.add_argument("--skew", type=float, default=60.0, help="largest skew, ps")
     parser.add_argument("--output", help="summary file to write as well")
+    parser.add_argument("--groups", action="store_true",
+                        help="also give core_clk's earliest and latest sinks and the median arrival of each lane, "
+                             "the packer, the ingress and the rest")
     args = parser.parse_args()
 
     pins = read_report(args.report, args.corner)
@@ -67,6 +100,8 @@ def main():
         if spares:
             lines.append(f"{clock}: {len(spares)} spare flops among the registers, arrivals "
                          f"{min(spares):.1f} to {max(spares):.1f} ps")
+    if args.groups:
+        lines.extend(group_lines(pins["core_clk"]))
     text = "\n".join(lines + [f"FAIL {message}" for message in failed]) + "\n"
     sys.stdout.write(text)
     if args.output:

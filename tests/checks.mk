@@ -96,3 +96,25 @@ load-done-proof: check-copy $(CHECK_SRC)/applied
 	echo "$$(( $$(date +%s) - start )) s" > runtime.txt; grep 'summary: engine\|failed assertion\|DONE' sby.log; \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' sby.log; then echo "load-done-proof: PASS ($$(cat runtime.txt))"; \
 	else echo "load-done-proof: FAIL (exit $$status, see $(LOAD_DONE_DIR)/sby.log)"; exit 1; fi
+
+# Release 1.7's leveling refuses a tree whose floor is over its limit and a result that leaves out_tready's hold
+# under its floor (tests/level/level_faults.tcl, on the tree stage's databases of G125B=1)
+.PHONY: level-faults
+level-faults: $(BUILD)/cts/lze.odb
+	@mkdir -p $(CHECKS)/level-faults; status=0; \
+	for case in floor ports; do \
+		LEVEL_FAULT_CASE=$$case LEVEL_FAULTS_DIR=$(CHECKS)/level-faults BEFORE_LEVEL_DB=$(BUILD)/cts/before_level.odb CTS_DB=$(BUILD)/cts/lze.odb \
+			$(LAYOUT) tests/level/level_faults.tcl > $(CHECKS)/level-faults/$$case.log 2>&1; \
+		grep "^LEVEL-FAULTS" $(CHECKS)/level-faults/$$case.log || { echo "LEVEL-FAULTS FAIL $$case: no verdict line"; status=1; }; \
+		grep -q "^LEVEL-FAULTS PASS" $(CHECKS)/level-faults/$$case.log || status=1; \
+	done; exit $$status
+
+# Placement estimates of the clock arrivals against the finished layout's extraction, in the tree stage's wire
+# model and with the extraction rules (g125b/estimates.tcl, scripts/estimate_compare.py)
+.PHONY: estimate-compare
+estimate-compare: $(BUILD)/final/lze.odb
+	@mkdir -p $(CHECKS)/estimates
+	IN_DB=$(BUILD)/final/lze.odb OUT_DIR=$(CHECKS)/estimates $(LAYOUT) g125b/estimates.tcl > $(CHECKS)/estimates/estimates.log 2>&1 \
+		|| { tail -20 $(CHECKS)/estimates/estimates.log; exit 1; }
+	python3 scripts/estimate_compare.py $(BUILD)/final/clock_latency.txt $(CHECKS)/estimates/est_m5.txt \
+		$(CHECKS)/estimates/est_rules.txt
