@@ -293,14 +293,17 @@ proc level_path_steps {name} {
 
 # Late gated branches: a gate under a group whose branch mean is over the 90th percentile of the gated branches by
 # more than level_outlier has its registers far from the channel, where the gate stands, behind two levels of the
-# tool's buffers from an x1 gate. Its part of the tree is rebuilt: the buffers under the gate go, and the gate, an x4
-# where it stands, drives the long wire and its registers itself. Only branches of up to level_rebuild_most registers
-# are rebuilt so.
+# tool's buffers from an x1 gate. Its part of the tree is rebuilt: the buffers under the gate go, the gate, an x4
+# where it stands, drives the long wire, and one BUFx12f at the registers' centre drives them, so that their clock
+# pins keep a short slew (with the gate driving them itself they were at 102 ps at TT on sign-off's clock check,
+# against 60 ps). Only branches of up to level_rebuild_most registers are rebuilt so.
 set level_rebuild_gate ICGx4_ASAP7_75t_$clock_vt
+set level_rebuild_buffer BUFx12f_ASAP7_75t_$clock_vt
 set level_rebuild_most 24
 proc level_rebuild {} {
     set block [ord::get_db_block]
     set rebuilt {}
+    set rebuilt_cells {}
     set gated {}
     foreach name $::level_names {
         if {$::level_root($name,level) == 2 && [llength $::level_root($name,objects)]} {
@@ -347,19 +350,31 @@ proc level_rebuild {} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
         }
+        # One buffer at the registers' centre drives them, and the gate drives the long wire to it
+        regsub -all {\W+} $child _ label
+        set leaf_net [odb::dbNet_create $block clock_level_${label}_leaf]
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::level_rebuild_buffer] clock_level_${label}_leaf]
+        set xs {}
+        set ys {}
         foreach iterm $sinks {
-            if {[$iterm getNet] ne $gclk} {
-                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-                $iterm connect $gclk
-            }
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $leaf_net
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
         }
+        $leaf setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $gclk
+        [$leaf findITerm Y] connect $leaf_net
         replace_cell $child $::level_rebuild_gate
+        lappend rebuilt_cells $child [$leaf getName]
         puts [format "level: rebuilt %s %s: mean %.1f ps against the percentile %.1f ps, %d buffers taken out, %d registers on the gate" \
             $::level_root($child,kind) $child $mean $percentile [llength $buffers] [llength $sinks]]
         lappend rebuilt $child
     }
     if {[llength $rebuilt]} {
-        level_place $rebuilt
+        level_place $rebuilt_cells
         level_time
         foreach child $rebuilt {
             puts [format "level: rebuilt %s now %.1f ps" $child [level_mean $child]]
