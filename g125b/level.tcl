@@ -352,7 +352,7 @@ proc level_rebuild {} {
         }
         # One buffer at the registers' centre drives them, and the gate drives the long wire to it
         regsub -all {\W+} $child _ label
-        set leaf_net [odb::dbNet_create $block clock_level_${label}_leaf]
+        set leaf_net [odb::dbNet_create $block clock_level_${label}_leaf_net]
         set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::level_rebuild_buffer] clock_level_${label}_leaf]
         set xs {}
         set ys {}
