@@ -139,6 +139,34 @@ lze-g125-drop,setup_slack_ns,0.020185
 lze-g125-drop,synth_cells,60023
 lze-g125-drop,timed_endpoints,69855
 lze-g125-drop,wire_length_um,719000
+lze-g125b-base,bench_lane_chunk_cycles,74296
+lze-g125b-base,cell_area_um2,12001.2
+lze-g125b-base,core_area_um2,51769.6
+lze-g125b-base,die_area_um2,53789.1
+lze-g125b-base,excepted_endpoints,438
+lze-g125b-base,exceptions,10
+lze-g125b-base,hold_slack_ns,0.005744
+lze-g125b-base,max_delays_ns,0.8
+lze-g125b-base,period_ns,0.8
+lze-g125b-base,power_mw,158.579
+lze-g125b-base,setup_slack_ns,0.02151
+lze-g125b-base,synth_cells,57291
+lze-g125b-base,timed_endpoints,68703
+lze-g125b-base,wire_length_um,696492
+lze-g125b-drop,bench_lane_chunk_cycles,74296
+lze-g125b-drop,cell_area_um2,12266
+lze-g125b-drop,core_area_um2,51769.6
+lze-g125b-drop,die_area_um2,53789.1
+lze-g125b-drop,excepted_endpoints,438
+lze-g125b-drop,exceptions,10
+lze-g125b-drop,hold_slack_ns,0.004416
+lze-g125b-drop,max_delays_ns,0.8
+lze-g125b-drop,period_ns,0.8
+lze-g125b-drop,power_mw,159.956
+lze-g125b-drop,setup_slack_ns,0.028482
+lze-g125b-drop,synth_cells,60023
+lze-g125b-drop,timed_endpoints,69855
+lze-g125b-drop,wire_length_um,715864
 lze-lp-base,bench_lane_chunk_cycles,74296
 lze-lp-base,cell_area_um2,12693.3
 lze-lp-base,core_area_um2,53214.7
