@@ -1845,6 +1845,21 @@ Power and area
 
 Raising the early branches to the target adds clock buffers (one to four LVT buffers on most roots, a few
 hundred in all) and some insertion: the target sits near the latest branches, so insertion stays under the
-380 ps limit. The buffers ahead of bank and SRAM gates toggle every cycle, a BUFx2 with its short net about
-1.2 uW at 1.25 GHz, so a few hundred of them are well under a milliwatt, against release 1.6's 157.6 mW (base)
-and 158.9 mW (drop) and the 170 mW goal. No RTL changes, so area at placement start is release 1.6's.
+380 ps limit. The plan put the buffers ahead of bank and SRAM gates at about 1.2 uW each at 1.25 GHz, a BUFx2
+with its short net, so a few hundred of them well under a milliwatt, against release 1.6's 157.6 mW (base) and
+158.9 mW (drop) and the 170 mW goal. That was low: the drop's clock tree went from 9.55 to 10.70 mW on the
+power check (run r23), since the steps add 242 (base) and 366 (drop) LVT buffers whose input pins and nets
+toggle with the tree. No RTL changes, so area at placement start is release 1.6's.
+
+Result
+------
+
+Both revisions leveled without a post-route step, so none was built: on the flow's extraction at SS the
+project's clock check gives 36.0 ps of skew in the base (319.2 to 355.1 ps) and 34.1 ps in the drop (323.7 to
+357.8 ps), against 66.9 and 50.6 ps in release 1.6, with per-lane medians of 331.1 to 341.2 ps (base) where
+release 1.6 had 307.0 to 337.7 ps. On the tree stage's estimates the floor is 16.3 ps (base) and 24.4 ps
+(drop), the targets 354.6 and 365.4 ps, and the spread after leveling 30.9 and 32.2 ps. Not every root ends
+within 8 ps: 56 of 377 branches in the base and 76 in the drop end outside, between -16.1 and +14.3 ps, most of
+them early by less than a BUFx2, whose smallest step (about 18 ps) would take them over the late bound; the late
+ones moved when neighbouring steps went in together. The recording run's record gives the steps of every root
+(``scripts/level_summary.py``) and the sign-off figures.

@@ -449,3 +449,43 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,303 cells, 53,789 die
+   * - r23
+     - bf71f77
+     - release 1.7 base
+     - recording sign-off, FAIL (a net and a cell of one name, see record)
+     - +22.8 (sign-off)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 12,001 cells, 53,789 die
+   * - r23
+     - bf71f77
+     - release 1.7 drop
+     - recording sign-off, PASS
+     - +28.5 (sign-off)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 12,266 cells, 53,789 die
+   * - r24
+     - e98b007
+     - release 1.7 base
+     - recording sign-off, PASS
+     - +21.5 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,001 cells, 53,789 die
+   * - r24
+     - e98b007
+     - release 1.7 drop
+     - recording sign-off, PASS
+     - +28.5 (sign-off)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 12,266 cells, 53,789 die
