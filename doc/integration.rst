@@ -885,3 +885,82 @@ The sign-off command's power check runs the same workload at each period, 67.01 
 
 Lane chunk cycles stay at 74,296 on the workload run, since the decision loop keeps two cycles; at 1.25 GHz a
 chunk takes about 59.4 us.
+
+Clock insertion and skew of each 1.25 GHz grade
+------------------------------------------------
+
+The spine is balanced against core_clk's insertion and skew at the block's clock pin, which the project's clock
+check (``scripts/clock_report.py`` on the flow's extraction) gives over every register, SRAM clock pin and spare
+flop. Release 1.7 (below) is the one to take; release 1.6's figures are given for a controller already balanced
+against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - core_clk at the sinks, extracted
+     - Release 1.6 base
+     - Release 1.6 drop
+     - Release 1.7 base
+     - Release 1.7 drop
+   * - Insertion at SS (latest sink)
+     - 358.7 ps
+     - 356.8 ps
+     - 355.1 ps
+     - 357.8 ps
+   * - Earliest sink at SS
+     - 291.8 ps
+     - 306.2 ps
+     - 319.2 ps
+     - 323.7 ps
+   * - Skew at SS (limit 60 ps)
+     - 66.9 ps (listed miss)
+     - 50.6 ps
+     - 36.0 ps
+     - 34.1 ps
+   * - Insertion at FF (latest sink)
+     - 235.2 ps
+     - 236.5 ps
+     - 234.6 ps
+     - 235.2 ps
+   * - Skew at FF
+     - 39.4 ps
+     - 33.1 ps
+     - 30.1 ps
+     - 23.6 ps
+
+Release 1.6's figures are those of its finished layouts (the DEFs of ``runs/g125.md5``, rebuilt and read again on
+the flow's extraction in run r24), release 1.7's from its recording run r24.
+
+Release 1.7: the tree leveled again
+====================================
+
+Release 1.7 is release 1.6's 1.25 GHz design with its clock tree leveled again: lze-g125b-base and lze-g125b-drop,
+with release 1.6's netlists, function, registers, clock gates, spare field, placement, outline, ports, pins and
+pin order. For the integrator only core_clk's arrivals inside the block change (the table above), and with them
+the timing views. ``make G125B=1 VARIANT=base views`` (or ``drop``) writes the views to
+``build/g125b/VARIANT/views/``, each corner in a session of its own.
+
+The ports are timed from the register nearest the mean clock arrival, as before. With every branch leveled to
+one target that register is a lane register at SS in both revisions (base: a lane 3 token queue register at
+319.2 ps; drop: lane 5's lane_free at 324.0 ps) and, in the base, an output skid register at FF (212.2 ps). The
+port holds at FF in both modes are out_tready +5.7 ps, raw_tdata +16.4 ps and tok_tdata +15.2 ps in the base
+(release 1.6: +6.5, +20.5 and +22.7 ps), and +10.2, +16.6 and +15.0 ps in the drop. Setup at SS is +21.5 ps
+(base) and +28.5 ps (drop), hold at FF +5.7 and +4.4 ps. Figures from the recording run r24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - Power on the workload run, TT
+     - 157.59 mW (base), 158.87 mW (drop)
+     - 158.58 mW (base), 159.96 mW (drop); the clock tree takes 0.86 and 1.15 mW more
+   * - Static IR drop, worst rail
+     - 0.497% (base), 0.613% (drop)
+     - 0.580% (base), 0.581% (drop)
+   * - Outline, pins, pin order, port budgets, clocks' periods
+     - 279.018 x 192.780 um; 380 and 475 ps; 0.800, 5 and 10 ns
+     - unchanged (sign-off's frozen check against the finished narrow base)
