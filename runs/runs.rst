@@ -489,3 +489,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,266 cells, 53,789 die
+   * - r25
+     - d015f65
+     - release 1.7 base
+     - release sign-off, PASS
+     - +21.5 (sign-off)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 12,001 cells, 53,789 die
+   * - r25
+     - d015f65
+     - release 1.7 drop
+     - release sign-off, PASS
+     - +28.5 (sign-off)
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 12,266 cells, 53,789 die
