@@ -7,7 +7,8 @@ shown are listed here as DR1 to DR11 with their fixes. Later changes to the arch
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
 against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
 P4), the plan of release 1.5, clock gating and a narrower outline (N1 to N4), the plan of release 1.6, a
-1.25 GHz grade (G1 to G4), and the plan of release 1.7, lane tree leveling at 1.25 GHz (L1 to L3). Tests are named by their
+1.25 GHz grade (G1 to G4), the plan of release 1.7, lane tree leveling at 1.25 GHz (L1 to L3), and the plan of release 1.8, bad chunks that end at
+once (T1 to T4). Tests are named by their
 testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
@@ -402,3 +403,32 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        corners and refuses a result with out_tready's hold at the fast corner under +5 ps.
      - Sign-off's reference line and the port holds of out_tready, raw_tdata and tok_tdata at FF in both modes,
        before (release 1.6) and after, in the run record of release 1.7
+   * - T1
+     - A chunk whose tokens cover it exactly with no tok_tlast on the last stays in its walk, since no later
+       token of it can pass p + n <= S, until a newer token arrives. With tokens behind the raw beats that token
+       waits behind the next chunk's raw beats, which wait for this lane, so the block stalls until a core reset.
+     - high
+     - The walk ends as bad at a good token without tok_tlast that brings p to S. The remaining tokens are popped
+       as older once the lane moves on.
+     - bad (case ``missing_tlast``, tokens after raw beats); release 1.7's token check stalls it
+       (``tests/faults/r18_bad_chunk_waits.patch``, in CI)
+   * - T2
+     - After a violation the lane drained its chunk's tokens up to tok_tlast, so a violation in a chunk without
+       tok_tlast stalled the block the same way.
+     - high
+     - The walk ends as bad at the violation.
+     - bad (case ``missing_tlast_kind``, and chunk 15 of case ``bad``, whose last token runs past S without
+       tok_tlast)
+   * - T3
+     - The SRAM's setup and hold checks stayed at the typical 50 ps at both corners, and figures through the SRAM
+       were not marked as estimates.
+     - medium
+     - Both checks are derated by 10% the pessimistic way in the constraints, and the documents give those
+       figures as estimates.
+     - Sign-off's setup and hold at SS and FF on both revisions, in the run record of release 1.8
+   * - T4
+     - Sign-off's shift mode held scan_en at 1, so no path from scan_en was timed.
+     - medium
+     - Shift leaves scan_en free with its 2 ns budget at the 10 ns shift period, its paths into the ring node
+       bounded to one shift period.
+     - Sign-off's shift setup and hold on both revisions, in the run record of release 1.8

@@ -1863,3 +1863,63 @@ within 8 ps: 56 of 377 branches in the base and 76 in the drop end outside, betw
 them early by less than a BUFx2, whose smallest step (about 18 ps) would take them over the late bound; the late
 ones moved when neighbouring steps went in together. The recording run's record gives the steps of every root
 (``scripts/level_summary.py``) and the sign-off figures.
+
+Bad chunks that end at once
+===========================
+
+Release 1.8 is release 1.7's design with one repair in the token check, laid out again from synthesis in the
+same outline, pins, spare field and map, with release 1.7's tree stage, and timed with constraints that put the
+SRAM's setup and hold checks and the scan enable's paths under sign-off. The setting ``R18=1`` applies
+``r18/rtl.patch`` to the narrow copy (the token check, the bench's new cases and the model) and builds from the
+patched copy. Base and drop are synthesized at 0.869 and 0.800 ns as in release 1.6. The sign-off configurations
+``lze-r18-base`` and ``lze-r18-drop`` include the locked 1.25 GHz limits unchanged and keep ``[frozen]`` against
+the outline, rows, pins and SRAMs of release 1.7's finished base (``r18/outline_pins.def``, written by
+``scripts/outline_pins.py``), which kept release 1.5's.
+
+Where the lane waits
+--------------------
+
+A lane's walk ends at a taken tok_tlast, or as bad at a newer chunk's token at the head of its queue. A chunk
+that is already bad waited for one of the two in two places. After a good token without tok_tlast that brings
+p to S, no later token of the chunk can pass p + n <= S, and after a violation the lane drained up to
+tok_tlast. With tok_tlast missing, the only newer token for that lane is the first one of the lane's next
+chunk, and the match finder may send it after that chunk's raw beats. Those beats wait in the ingress for this
+lane to be sent, so raw_tready stays low, the later chunks wait in their lanes and only a core reset recovers.
+Chunk 1 of 693 bytes on lane 1 with its tokens covering it exactly and no tok_tlast stalls the block this way,
+and so does a reserved kind in a middle token of a chunk without tok_tlast.
+
+Repair
+------
+
+The walk now ends as bad at the violation itself, and at a good token without tok_tlast that brings p to S.
+The chunk's remaining tokens wait in the lane's queue as its own and are popped as older once the lane moves
+on, which is the path that an early tok_tlast already takes. The remaining tokens can fill the lane's eight
+slots, and tok_lane_ready then stays low for that lane until its chunk is sent, as for any full lane. A chunk
+whose tokens stop short of S without tok_tlast still waits for the rest or for its lane's next chunk's first
+token. That breaks the token rules, and the integration notes list it with the other rule breaks.
+
+The bench's run of bad tokens gets two cases with each chunk's tokens after its raw beats (``missing_tlast``,
+and ``missing_tlast_kind`` with a reserved kind before the missing tok_tlast), and two chunks in case ``bad``
+whose last token runs past S, with and without tok_tlast. The second is the only vector in which the size rule
+alone ends a chunk, since a filling token without tok_tlast now ends it first. Release 1.7's token check is
+kept as a fault (``tests/faults/r18_bad_chunk_waits.patch``), which must stall that run (``make R18=1
+FAULT=... bench-bad``, in CI).
+
+Timing scope
+------------
+
+The SRAM has only a typical view. Its cell delays had twice the standard cells' derate, but its setup and
+hold checks stayed at the typical 50 ps at both corners. The constraints now derate both checks by 10% the
+pessimistic way (55 ps each). On release 1.7's finished base this took 5 ps from the worst SRAM input setup
+path and left the worst SRAM input hold at +34.0 ps, so the repair in the flow absorbs it. Every timing figure
+that includes SRAM paths rests on the typical view and is given as an estimate.
+
+Sign-off's shift mode held scan_en at 1, so no path from it was timed, neither into the scan flops nor into
+the 373 clock gates' test enables. Shift now leaves it free with its 2 ns port budget at the shift period of
+10 ns. Its paths into the ring node's flops cross from core_clk to ring_clk and are bounded to one shift period
+in place of the crossing bound. On release 1.7's finished base the
+worst scan_en setup slack was 7.6 ns into core_clk and hold +17.9 ps at FF, since the layout stages leave
+scan_en free and repair its paths at the functional period.
+
+CI runs the sign-off command's lock, design, bench, coverage and mutants on both shipped configurations, and its
+early checks on the base's placement from this flow.
