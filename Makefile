@@ -342,19 +342,19 @@ $(BUILD)/route/inputs.sha: $(ROUTE_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
 
-# ECO 2: a copy of ECO 1's patched copy and the interface document with eco/eco2.patch applied, and the design
-# files of the ECO 2 revisions
+# ECO 2: a copy of ECO 1's patched copy with eco/eco2.patch applied, and the design files of the ECO 2 revisions.
+# The patch's change to the interface document is in doc/interface.rst, which describes the shipped release.
 ECO2_SRC := build/eco2/src
 ECO2_PATCH := eco/eco2.patch
 .PHONY: eco2-src
 eco2-src: $(ECO2_SRC)/applied
 $(ECO2_SRC)/inputs.sha: FORCE
-	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(ECO2_PATCH) scripts/eco_design.py doc/interface.rst
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(ECO2_PATCH) scripts/eco_design.py scripts/patch_filter.py
 $(ECO2_SRC)/applied: $(ECO2_SRC)/inputs.sha $(ECO_SRC)/applied
 	cd $(ECO2_SRC) && rm -rf $(ECO_SOURCES) doc
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_SOURCES)) $(ECO2_SRC)/
-	mkdir -p $(ECO2_SRC)/doc && cp doc/interface.rst $(ECO2_SRC)/doc/
-	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_SRC)/patch.log \
+	python3 scripts/patch_filter.py $(ECO2_PATCH) --exclude doc/interface.rst > $(ECO2_SRC)/eco2_sources.patch
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_SRC)/eco2_sources.patch > $(ECO2_SRC)/patch.log \
 		|| { cat $(ECO2_SRC)/patch.log; exit 1; }
 	for variant in base drop; do python3 scripts/eco_design.py $(ECO2_SRC)/designs/lze_$$variant.json $(ECO2_SRC) \
 		build/eco2/designs/lze_eco2_$$variant.json || exit 1; done
@@ -370,7 +370,7 @@ $(LP_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(LP_PATCH) scripts/eco_design.py
 $(LP_SRC)/applied: $(LP_SRC)/inputs.sha $(ECO2_SRC)/applied
 	cd $(LP_SRC) && rm -rf $(ECO_SOURCES) doc
-	cp -r $(addprefix $(ECO2_SRC)/,$(ECO_SOURCES) doc) $(LP_SRC)/
+	cp -r $(addprefix $(ECO2_SRC)/,$(ECO_SOURCES)) $(LP_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $(LP_PATCH) > $(LP_SRC)/patch.log \
 		|| { cat $(LP_SRC)/patch.log; exit 1; }
 	for variant in base drop; do python3 scripts/eco_design.py $(LP_SRC)/designs/lze_$$variant.json $(LP_SRC) \
@@ -387,7 +387,7 @@ $(NARROW_SRC)/inputs.sha: FORCE
 	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(NARROW_PATCH) scripts/eco_design.py
 $(NARROW_SRC)/applied: $(NARROW_SRC)/inputs.sha $(LP_SRC)/applied
 	cd $(NARROW_SRC) && rm -rf $(ECO_SOURCES) doc
-	cp -r $(addprefix $(LP_SRC)/,$(ECO_SOURCES) doc) $(NARROW_SRC)/
+	cp -r $(addprefix $(LP_SRC)/,$(ECO_SOURCES)) $(NARROW_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(NARROW_SRC) < $(NARROW_PATCH) > $(NARROW_SRC)/patch.log \
 		|| { cat $(NARROW_SRC)/patch.log; exit 1; }
 	for variant in base drop; do python3 scripts/eco_design.py $(NARROW_SRC)/designs/lze_$$variant.json $(NARROW_SRC) \

@@ -7,7 +7,8 @@ range-codes every chunk in one of ``LANES`` lanes (8 by default, 4 to 9 allowed)
 stream to the DMA engine on its east edge. A register ring on the south edge carries control and status. The
 base and the drop revision have the same ports and registers. The drop codes rep1 to rep3 tokens, which the base
 treats as errors. Release 1.1 is the ECO 1 revision of each, with the same ports and two more registers (ECO and
-CHUNKS_FALLBACK).
+CHUNKS_FALLBACK). The ECO 2 revisions keep those ports and registers; in them CHUNKS_BAD and PROTOCOL_ERRORS
+saturate at 0xFFFF, and ECO reads 2.
 
 Ports
 =====
@@ -608,8 +609,9 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
    * - 0x06
      - ECO
      - RO
-     - 0 or 1
-     - ECO level. 0 in release 1.0, where the address is unknown, and 1 in the ECO 1 revisions
+     - 0, 1 or 2
+     - ECO level. 0 in release 1.0, where the address is unknown, 1 in the ECO 1 revisions and 2 in the ECO 2
+       revisions
    * - 0x08
      - CHUNKS_IN
      - RO
@@ -629,12 +631,12 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - CHUNKS_BAD
      - RO
      - 0
-     - Bad chunks
+     - Bad chunks. Saturates at 0xFFFF in the ECO 2 revisions
    * - 0x0C
      - PROTOCOL_ERRORS
      - RO
      - 0
-     - Token overruns, tokens with a bad tok_tdest and raw overruns
+     - Token overruns, tokens with a bad tok_tdest and raw overruns. Saturates at 0xFFFF in the ECO 2 revisions
    * - 0x0D
      - CHUNKS_FALLBACK
      - RO
@@ -649,7 +651,10 @@ A chunk sent stored is counted in CHUNKS_STORED for one of three reasons: it is 
 it fell back to the stored form because its lane stopped coding or its coded form was not strictly shorter than
 the stored form (see the store rule). In the ECO 1 revisions CHUNKS_FALLBACK counts the third kind alone, at the
 same point as CHUNKS_STORED, so CHUNKS_STORED = CHUNKS_BAD + STORE_ALL chunks that were not bad +
-CHUNKS_FALLBACK between core resets (modulo 65,536). A bad STORE_ALL chunk counts as bad and not as a fallback.
+CHUNKS_FALLBACK between core resets (modulo 65,536). In the ECO 2 revisions this identity holds only while
+CHUNKS_BAD is below 0xFFFF: once CHUNKS_BAD has saturated, bad chunks go on counting in CHUNKS_STORED but no
+longer in CHUNKS_BAD, so firmware must not derive STORE_ALL chunks from the identity then. A bad STORE_ALL chunk
+counts as bad and not as a fallback.
 The packer decides a chunk's form, so a chunk whose lane finished coding but whose coded form with its header is
 not shorter than the stored form counts as a fallback. For example, the first chunk of a stream with S = 4,096
 and C = 4,093 is coded by its lane (C + 2 < S), but goes out stored since C + 6 is not less than S + 3, and counts
@@ -658,7 +663,10 @@ one in CHUNKS_STORED and one in CHUNKS_FALLBACK.
 STORE_ALL and CLEAR_ERRORS reach the core through two-flop synchronizers. CLEAR_ERRORS is a level: while the core
 sees it at 1, ERRORS is held at 0 and errors that occur are not recorded. The counters are not affected by it.
 Counters are 16 bits wide, wrap, count every event even when several arrive in one cycle, and are cleared with
-ERRORS by a core reset.
+ERRORS by a core reset. In the ECO 2 revisions CHUNKS_BAD and PROTOCOL_ERRORS saturate instead of wrapping: each
+stops at 0xFFFF, and a PROTOCOL_ERRORS sum past 0xFFFF in one cycle (up to three events may arrive together)
+leaves 0xFFFF, so that a burst of errors never reads as few or none. Both still clear on a core reset. The other
+counters (CHUNKS_IN, CHUNKS_OUT, CHUNKS_STORED and CHUNKS_FALLBACK) still wrap.
 
 CORE_READY is 1 while the core domain is out of reset. It comes from the core through a two-flop synchronizer.
 BUSY is 1 while a lane or the packer holds a chunk. STREAM_OPEN is 1 from the first raw beat of a stream until its
@@ -694,9 +702,10 @@ cannot corrupt the output silently.
 
 Take edge 1 as the first rising edge of core_clk at which core_rst_n is sampled high. The synchronized reset ends
 after edge 2, and the ports then stay closed for three more cycles while the control synchronizers refill, so
-the first chunk never sees their reset values. No transfer completes before edge 6. raw_tready, tok_tready and
-every bit of tok_lane_ready are high in the cycle after edge 6 at the latest, so with the match finder ready
-the first raw beat and the first token transfer by edge 7.
+the first chunk never sees their reset values. The lanes and the packer register the synchronized reset once
+more and leave reset a cycle after the core, after edge 3, which is inside this hold-off. No transfer completes
+before edge 6. raw_tready, tok_tready and every bit of tok_lane_ready are high in the cycle after edge 6 at the
+latest, so with the match finder ready the first raw beat and the first token transfer by edge 7.
 
 The ring node keeps working through a core reset. CONTROL keeps its value. Reads of the snapshot registers
 return the last snapshot from before the reset, and CORE_READY reads 0. The held registers of the snapshot are
