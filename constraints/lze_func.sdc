@@ -13,9 +13,9 @@ if {![info exists ::env(LZE_FREE_TEST)]} {
     # Test mode is low outside test, so the reset synchronizers are in use
     set_case_analysis 0 [get_ports scan_mode]
 } else {
-    # Scan enable is held low in this mode and is timed at 10 ns in shift, so its paths into the ring
-    # node's scan enables cross no clock domain. The layout stages leave it free and must not close
-    # them to the crossing bound.
+    # Scan enable is held low in this mode. Shift times its paths at 10 ns, those into the ring node's
+    # scan enables against ring_clk, so the layout stages, which leave it free, must not close them to
+    # the crossing bound.
     set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
     # The narrow layouts hold scan_mode at 0 here as sign-off does, so that synthesis and placement do not
     # take the reset path through the scan bypass for their latest path. scan_en stays free.

@@ -3,12 +3,12 @@
 # Clocks
 # The crossing bounds stay at one functional core period, as in the functional mode
 source constraints/lze_period.sdc
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set shift_period 10000
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 
-# Shift holds scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-# Shift holds test mode high, which bypasses the reset synchronizers
+# Scan enable stays free, so that its paths into the scan flops and the clock gates' test enables are timed
+# here at the shift period. Test mode is high in shift, which bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 
 source constraints/lze_common.sdc
@@ -40,5 +40,10 @@ set_input_delay {*}$ring_outside -max 2000 $ring_in
 set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 2000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
+
+# Scan enable into chain 15
+# Scan enable reaches the ring node's flops across the clock domains. It only has to settle within a shift period
+# there, so this bound replaces the crossing bound of one functional core period on those paths.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 
 source constraints/lze_crossings.sdc
