@@ -16,6 +16,20 @@ GRADE_PERIOD_NS_fast := 0.869
 # Release 1.7 (G125B=1): release 1.6's 1.25 GHz layout with its clock tree leveled again. The same netlist,
 # floorplan and placement (the grade's placed database, build/g125/VARIANT/place), then the grade's tree stage with
 # g125b/cts.patch, whose leveling is g125b/level.tcl, and the grade's routing and timing ECO stages.
+# Release 1.8 (R18=1): release 1.7's design with the token check's repair (r18/rtl.patch on the narrow copy),
+# through the whole flow again from synthesis in the same outline, pins and spare field, with release 1.7's tree
+# stage
+ifeq ($(R18),1)
+ifneq ($(G125B),)
+$(error R18=1 and G125B=1 are different builds; give one)
+endif
+override G125 := 1
+BUILD ?= build/r18/$(VARIANT)
+CHECKS ?= build/checks/r18-$(VARIANT)
+GRADE_SRC := build/r18/src
+CTS_SCRIPT := build/g125b/flow/cts.tcl
+G125B_FILES := g125b/level.tcl tools/estimate_hooks.tcl
+endif
 ifeq ($(G125B),1)
 override G125 := 1
 BUILD ?= build/g125b/$(VARIANT)
@@ -49,7 +63,7 @@ override SPARES := 1
 ifneq ($(filter 1,$(ECO2) $(LP)),)
 $(error NARROW=1, LP=1 and ECO2=1 are different builds; give one)
 endif
-GRADE_SRC := build/narrow/src
+GRADE_SRC ?= build/narrow/src
 BUILD ?= build/narrow/$(VARIANT)
 CHECKS ?= build/checks/narrow-$(VARIANT)
 GRADE_SETTINGS ?= narrow/settings.tcl
@@ -181,8 +195,10 @@ finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 # A narrow layout keeps the row's height, the west pins' places and the east pins' heights of the finished low-power
 # base
 # The 1.25 GHz grade keeps every pin and the outline of the finished narrow base
-PIN_CONTRACT = $(if $(filter 1,$(NARROW)),$(if $(filter 1,$(G125)),--pin-contract build/narrow/base/final/lze.def \
+PIN_CONTRACT = $(if $(filter 1,$(NARROW)),$(if $(filter 1,$(G125)),--pin-contract $(if $(filter 1,$(R18)),$(R18_PINS),build/narrow/base/final/lze.def) \
 	--die-height 192.78 --max-die-width 279.018,--pin-contract build/lp/base/final/lze.def --die-height 192.78 --max-die-width 282.5))
+# Release 1.8 is held to the outline and pins of release 1.7's finished base, which kept release 1.5's
+R18_PINS := r18/outline_pins.def
 # A spare layout's groups must reach every logic cell of the finished layout
 SPARE_CHECK = $(if $(filter 1,$(SPARES) $(ECO2)),--spares --coverage-def $(BUILD)/final/lze.def)
 check: $(if $(filter 1,$(ECO2)),,$(PLACED_DEF)) $(if $(filter 1,$(SPARES) $(ECO2)),$(BUILD)/final/lze.odb)
@@ -278,10 +294,10 @@ $(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
 		|| (tail -20 $(BUILD)/final/picture.log; exit 1)
 
 # Clock insertion and skew on the extracted layout
-# Release 1.6's base core_clk skew is a listed miss (signoff/pending); release 1.7 has none
+# Release 1.6's base core_clk skew is a listed miss (signoff/pending); releases 1.7 and 1.8 have none
 clocks: $(BUILD)/final/lze.odb
 	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt --groups \
-		$(if $(filter 1,$(G125)),$(if $(filter 1,$(G125B)),,|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
+		$(if $(filter 1,$(G125)),$(if $(filter 1,$(G125B) $(R18)),,|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
 		--report $(BUILD)/final/clock_check.rpt --allowed '^FAIL core_clk: skew '))
 
 # Hand-off views: GDS, LEF abstract, netlist and SPEF of the finished layout, the SDC of each mode,
@@ -334,6 +350,9 @@ ifeq ($(LP),1)
 $(PLACE_BUILD)/synth/inputs.sha: build/lp/src/applied
 $(BUILD)/cts/inputs.sha: $(CTS_SCRIPT)
 $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
+endif
+ifeq ($(R18),1)
+$(PLACE_BUILD)/synth/inputs.sha: build/r18/src/applied
 endif
 ifeq ($(NARROW),1)
 $(PLACE_BUILD)/synth/inputs.sha: build/narrow/src/applied
@@ -392,6 +411,23 @@ $(NARROW_SRC)/applied: $(NARROW_SRC)/inputs.sha $(LP_SRC)/applied
 		|| { cat $(NARROW_SRC)/patch.log; exit 1; }
 	for variant in base drop; do python3 scripts/eco_design.py $(NARROW_SRC)/designs/lze_$$variant.json $(NARROW_SRC) \
 		build/narrow/designs/lze_narrow_$$variant.json || exit 1; done
+	touch $@
+
+# Release 1.8's copy: the narrow copy with r18/rtl.patch applied (the token check's repair and its bench case),
+# and its design files
+R18_SRC := build/r18/src
+R18_PATCH := r18/rtl.patch
+.PHONY: r18-src
+r18-src: $(R18_SRC)/applied
+$(R18_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(R18_PATCH) scripts/eco_design.py
+$(R18_SRC)/applied: $(R18_SRC)/inputs.sha $(NARROW_SRC)/applied
+	cd $(R18_SRC) && rm -rf $(ECO_SOURCES)
+	cp -r $(addprefix $(NARROW_SRC)/,$(ECO_SOURCES)) $(R18_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(R18_SRC) < $(R18_PATCH) > $(R18_SRC)/patch.log \
+		|| { cat $(R18_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(R18_SRC)/designs/lze_$$variant.json $(R18_SRC) \
+		build/r18/designs/lze_r18_$$variant.json || exit 1; done
 	touch $@
 
 # The narrow tree stage: the low-power stage's copy with narrow/cts.patch applied
@@ -490,8 +526,8 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(G125B)),g125b,$(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))))))
-GRADE_DESIGN = $(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)))
+GRADE_CONFIG = $(if $(filter 1,$(R18)),r18,$(if $(filter 1,$(G125B)),g125b,$(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))))))
+GRADE_DESIGN = $(if $(filter 1,$(R18)),build/r18/designs/lze_r18_$(VARIANT).json,$(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json))))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
 	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \
@@ -687,14 +723,32 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.7: both revisions side by side from a clean build. Each rebuilds releases 1.0 to 1.6 and compares
-# their finished DEFs with their recorded MD5 sums, builds the release 1.7 layout (release 1.6's placement with the
-# tree leveled again) at four threads and compares it with runs/g125b.md5, then runs its own checks and the
-# sign-off command on it. Each revision takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the
-# recording run.
+# Release 1.8: both revisions side by side from a clean build. Each builds its layout from synthesis at four
+# threads and compares it with runs/r18.md5, then runs its own checks and the sign-off command on it. Each revision
+# takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the recording run. Releases 1.0 to 1.7 and
+# their ECO stages are rebuilt and compared with their records by make signoff-1.7 at commit 7b40c9f, since this
+# release's constraints changed beneath them.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/r18-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src narrow-src r18-src > build/release/src.out 2>&1 || { cat build/release/src.out; exit 1; }; \
+	scripts/release_r18.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_r18.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/r18-*.md5 > /dev/null 2>&1; then cat build/release/r18-base.md5 build/release/r18-drop.md5 \
+		> build/release/r18.md5; echo "make signoff: release 1.8 DEF MD5s recorded in build/release/r18.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.7: both revisions side by side from a clean build, as released in run r25 at commit 7b40c9f. Each rebuilds releases 1.0 to 1.6 and compares
+# their finished DEFs with their recorded MD5 sums, builds the release 1.7 layout (release 1.6's placement with the
+# tree leveled again) at four threads and compares it with runs/g125b.md5, then runs its own checks and the
+# sign-off command on it. Each revision takes SIGNOFF_THREADS cores. make signoff-1.7 SIGNOFF_FLAGS=--record was its
+# recording run.
+.PHONY: signoff-1.7
+signoff-1.7:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/*.released build/release/g125b-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src lp-src narrow-src > build/release/eco-src.out 2>&1 || { cat build/release/eco-src.out; exit 1; }; \
 	scripts/release_g125b.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
