@@ -105,13 +105,14 @@ edge inwards.
 Clocks
 ======
 
-core_clk enters at the south-west corner, where the controller's spine arrives. The tree is the block's own
-and is built in SLVT cells, apart from the LVT delay buffers that level its branches. A root buffer at the corner drives a trunk north along the westmost logic column to
-the central channel, a second buffer there drives a spine east to a buffer at the die centre, and that buffer
-drives one tap for each lane pair. Each tap feeds its lanes' clock gates and a buffer for the ungated registers
-near it. Below each gate the tree tool builds a balanced leaf tree, and each SRAM takes its clock from its own
-buffer on the leaf level of its lane's tree. Branches that come out early get delay buffers ahead of their root,
-so that the whole tree ends near one insertion delay. The trunk and spine use double spacing on M5 to M7.
+core_clk enters at the south-west corner, where the controller's spine arrives. The tree is the block's own and is
+built in SLVT cells, apart from the LVT delay buffers that level its branches. A root buffer at the corner drives a
+trunk north along the westmost logic column to the central channel, a second buffer there drives a spine east to a
+buffer at the die centre, and that buffer drives one tap for each lane pair. Each tap feeds its lanes' clock gates
+and a buffer for the ungated registers near it. Below each gate the tree tool builds a balanced leaf tree, and each
+SRAM takes its clock from its own buffer on the leaf level of its lane's tree. Branches that come out early get
+delay buffers ahead of their root, so that the whole tree ends near one insertion delay. The trunk and spine use
+double spacing on M5 to M7.
 
 The controller must balance the block's core_clk pin against its neighbours on the same spine with the
 following figures. They are late arrivals at the register and SRAM clock pins of the finished layout with
@@ -163,7 +164,8 @@ Every output is driven by a flop, and every input is registered in the block's f
 at most (out_tready, for example, selects the output skid buffer's next data). The budgets count from
 the mean clock arrival at the block's registers. The controller's share is the external delay below, and the
 block's share is the rest of the period less 30 ps of setup uncertainty. Hold is checked with 0 ps of external
-delay and 10 ps of uncertainty.
+delay and 10 ps of uncertainty. The SRAM has only a typical view, so every setup and hold slack that these notes
+give over all paths, those through the SRAM included, is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +251,10 @@ The match finder must do the following.
 * Keep to the token rules (tokens cover the chunk exactly, distances stay inside it, a length-two match reaches
   at most 128 bytes back). The base revision takes no rep1 to rep3 tokens.
 
-A chunk that breaks a rule goes out stored and is counted, so the output still decodes to the raw data.
+A chunk whose tokens break the token rules or misplace tok_tlast goes out stored and is counted, so the output still
+decodes to the raw data. A chunk over 256 beats or a missed core reset can corrupt later chunks until a core reset,
+a token overrun can stall the block, and a chunk whose tokens stop short of its end without tok_tlast waits for the
+rest or for its lane's next chunk's first token.
 
 DMA engine
 ==========
@@ -298,10 +303,11 @@ Release 1.0's chains held 1,006 flops each in the base and 1,025 in the drop (ch
 15: 128). The ECO stage stitches each new register into the chain of the register whose clock leaf it shares,
 just ahead of it, so the chains keep their ports and order and grow where the new registers sit.
 
-The kit's scan flop has only an inverted output, so a chain inverts its data once for each flop and each
-inverter on it. In the ECO base, chains 0, 4 and 14 shift out the inverse of what went in and the others
-shift it out unchanged. In the ECO drop, chains 2, 4 and 15 shift it out unchanged and the others invert. ``make scan-check`` lists each chain's
-length, inversions and clock from the finished netlist, and shifts a pattern through every chain in simulation.
+The kit's scan flop has only an inverted output, so a chain inverts its data once for each flop and each inverter on
+it. In the ECO base, chains 0, 4 and 14 shift out the inverse of what went in and the others shift it out unchanged.
+In the ECO drop, chains 2, 4 and 15 shift it out unchanged and the others invert. ``make scan-check`` lists each
+chain's length, inversions and clock from the finished netlist, and shifts a pattern through every chain in
+simulation.
 
 Power
 =====
@@ -374,9 +380,9 @@ streams, 475 ps on the east stream, 2,250 ps on the ring in the functional mode,
 shift). The block's share in the functional mode shrinks with the period: 869 - 30 - 380 = 459 ps on the west
 streams and 869 - 30 - 475 = 364 ps on the east stream, counted from the mean clock arrival.
 
-Timing at sign-off: setup at SS +18.8 ps (base) and +40.1 ps (drop) in the functional mode, +548 and +605 ps in
-shift; hold at FF +13.7 and +10.0 ps. The base's worst path runs from out_tready into the output skid buffer, so
-the east stream's ready is the input with the least room in the grade.
+Timing at sign-off, estimates through the SRAM's typical view: setup at SS +18.8 ps (base) and +40.1 ps (drop) in
+the functional mode, +548 and +605 ps in shift; hold at FF +13.7 and +10.0 ps. The base's worst path runs from
+out_tready into the output skid buffer, so the east stream's ready is the input with the least room in the grade.
 
 Power and IR drop: the workload run at TT takes 209.3 mW (base) and 210.1 mW (drop) at 1.15 GHz, against 200.7
 and 202.0 mW in release 1.1 at 1.05 GHz; 172.5 mW of it is the SRAMs' share, the same estimate from their
@@ -453,8 +459,9 @@ VARIANT=base views`` (or ``drop``) writes the hand-off views to ``build/eco2/VAR
   and 319.5 ps (drop). ring_clk 79.0 to 80.4 ps (base), 90.0 to 91.4 ps (drop). The insertion is 8.3 ps (base)
   earlier and 2.8 ps (drop) earlier than release 1.2's, so a controller that swaps releases rebalances the core_clk
   pin by that much.
-- Timing at sign-off: setup at SS +27.2 ps (base) and +21.3 ps (drop) in the functional mode, both through the
-  saturation logic of the status counters; +552 and +610 ps in shift; hold at FF +9.3 and +14.5 ps.
+- Timing at sign-off, estimates through the SRAM's typical view: setup at SS +27.2 ps (base) and +21.3 ps (drop)
+  in the functional mode, both through the saturation logic of the status counters; +552 and +610 ps in shift;
+  hold at FF +9.3 and +14.5 ps.
 - Port budgets are release 1.2's.
 - Power and IR drop: 210.7 mW (base) and 210.4 mW (drop) at TT in the workload run; static drop 0.38% on VDD and
   0.34% on VSS (base), 0.38% and 0.38% (drop), with the supplies ideal at the pin shapes on M9.
@@ -602,8 +609,8 @@ on their chains as before and the spare flops off them; ``make LP=1 scan-check``
 finished netlist. In capture, the gated SRAMs see a clock only in their access cycles, as in the functional
 mode.
 
-Timing at sign-off: setup at SS +40.2 ps (base) and +37.6 ps (drop) in the functional mode, +624.6 and +564.2 ps
-in shift; hold at FF +13.9 and +11.2 ps. Port budgets are release 1.2's.
+Timing at sign-off, estimates through the SRAM's typical view: setup at SS +40.2 ps (base) and +37.6 ps (drop) in
+the functional mode, +624.6 and +564.2 ps in shift; hold at FF +13.9 and +11.2 ps. Port budgets are release 1.2's.
 
 Narrow layouts (release 1.5)
 ============================
@@ -946,7 +953,9 @@ one target that register is a lane register at SS in both revisions (base: a lan
 319.2 ps; drop: lane 5's lane_free at 324.0 ps) and, in the base, an output skid register at FF (212.2 ps). The
 port holds at FF in both modes are out_tready +5.7 ps, raw_tdata +16.4 ps and tok_tdata +15.2 ps in the base
 (release 1.6: +6.5, +20.5 and +22.7 ps), and +10.2, +16.6 and +15.0 ps in the drop. Setup at SS is +21.5 ps
-(base) and +28.5 ps (drop), hold at FF +5.7 and +4.4 ps. Figures from the recording run r24.
+(base) and +28.5 ps (drop), hold at FF +5.7 and +4.4 ps, estimates since they take in paths through the SRAM's
+typical-only view, whose setup and hold checks release 1.7 timed at the typical 50 ps. Figures from the
+recording run r24.
 
 .. list-table::
    :header-rows: 1

@@ -223,8 +223,10 @@ raw_tlast = 1, and its byte count is the index of the highest set bit of raw_tke
 raw_tkeep counts as 16). Bytes are taken from byte 0 up, and tkeep bits below the highest set bit are not
 checked. raw_tuser on the last beat ends the stream after this chunk.
 
-If the 256th beat of a chunk comes without raw_tlast, the chunk ends there as if raw_tlast were set with
-raw_tuser = 0, ERRORS.RAW_OVERRUN is set and PROTOCOL_ERRORS counts one. The next beat starts the next chunk.
+If the 256th beat of a chunk comes without raw_tlast, the chunk ends there as if raw_tlast were set with raw_tuser =
+0, ERRORS.RAW_OVERRUN is set and PROTOCOL_ERRORS counts one. The next beat starts the next chunk. From then on the
+block's chunk numbers run one ahead of the match finder's until a core reset, so a later chunk can be coded with
+another chunk's tokens.
 
 raw_tready is low while the lane that the next chunk goes to is busy, after the ingress has taken up to two
 beats of that chunk into its input registers. Once the lane is free, the chunk's beats are accepted at one per
@@ -251,8 +253,8 @@ offset only renames the four pos_state contexts, and the coded bytes come out th
 bytes are therefore legal anywhere in a stream, although the match finder normally sends them only at a stream's
 end.
 
-The STORE_ALL bit of the CONTROL register is sampled once for each chunk, on its first beat. A chunk that sees
-it set is not coded. Its tokens are still checked, and it goes out stored.
+The STORE_ALL bit of the CONTROL register is sampled once for each chunk, when its first beat passes from the
+ingress to its lane. A chunk that sees it set is not coded. Its tokens are still checked, and it goes out stored.
 
 Tokens
 ======
@@ -357,11 +359,14 @@ allowed cycle.
      - 7
 
 Seven slots are taken and one stays free. A token that arrives for a lane whose eight slots are all taken is an
-overrun. It is accepted into the ingress' skid register, tok_tready falls until the lane has a free slot, and
-the token then goes on unchanged, so no token is lost. Each such token sets ERRORS.TOKEN_OVERRUN and counts one
-in PROTOCOL_ERRORS. While tok_tready is low, tokens for every lane wait. Because a pop reaches the count late, a
-token sent to a lane that is popping may be counted as an overrun up to a few cycles early. A test of the exact
-limit therefore uses a lane that pops nothing, where the ninth outstanding token is the first overrun.
+overrun. It is accepted into the ingress' skid register, tok_tready falls until the lane has a free slot, and the
+token then goes on unchanged, so no token is lost. tok_tready falls one cycle after the overrun token is taken, so a
+token transferred right behind it is taken too. That token waits behind the held one, and it is an overrun as well
+if its lane is full. Each such token sets ERRORS.TOKEN_OVERRUN and counts one in PROTOCOL_ERRORS. While tok_tready
+is low, tokens for every lane wait. If that lane can pop only after the packer has sent a chunk whose tokens wait
+behind the held one, the block stalls until a core reset. Because a pop reaches the count late, a token sent to a
+lane that is popping may be counted as an overrun up to a few cycles early. A test of the exact limit therefore uses
+a lane that pops nothing, where the ninth outstanding token is the first overrun.
 
 Token rules
 -----------
@@ -388,16 +393,17 @@ front). For a chunk of S raw bytes a token is valid when the following holds.
    * - repK of length L (K = 1 to 3)
      - Drop only: p + L <= S and repK + 1 <= p. Bad in the base
 
-A token is also bad when its kind is reserved, bits 47:28 are nonzero or the length field of a match or rep
-token is above 271. A token with tok_tlast after which p is not S is bad, and so is a newer chunk's token that
-arrives before tok_tlast. The first bad token makes the chunk bad. A length-two match is limited to distance 128
-as in LZMA encoders, and this keeps a literal the most expensive byte at nine decisions.
+A token is also bad when its kind is reserved, bits 47:28 are nonzero or the length field of a match or rep token is
+above 271. A token with tok_tlast after which p is not S is bad, and so is a token without tok_tlast after which p
+is S, or a newer chunk's token that arrives before tok_tlast. The first bad token makes the chunk bad. A length-two
+match is limited to distance 128 as in LZMA encoders, and this keeps a literal the most expensive byte at nine
+decisions.
 
-Every token of a chunk is checked in order up to its first violation, also after the lane has stopped coding
-for size or for STORE_ALL, so whether a chunk is bad depends only on its tokens. After a violation the lane
-drains the rest of its chunk's tokens without checks, up to and including the one with tok_tlast or until a
-newer chunk's token. A bad chunk goes out stored, so its data still decodes correctly. It sets
-ERRORS.BAD_CHUNK and counts one in CHUNKS_BAD and one in CHUNKS_STORED.
+Every token of a chunk is checked in order up to its first violation, also after the lane has stopped coding for
+size or for STORE_ALL, so whether a chunk is bad depends only on its tokens. The chunk ends at its first bad token.
+Its remaining tokens wait in the lane's queue and are discarded as older once the lane has moved on to its next
+chunk. A bad chunk goes out stored, so its data still decodes correctly. It sets ERRORS.BAD_CHUNK and counts one in
+CHUNKS_BAD and one in CHUNKS_STORED.
 
 Chunk numbers
 -------------
@@ -413,19 +419,21 @@ the token at the head of its queue the lane takes d = (token number - lane's chu
      - Handling
    * - 0
      - The lane's own chunk. The token is consumed while the lane codes or checks that chunk, and waits at other
-       times (while the raw load is still running, or after tok_tlast until the chunk is sent).
+       times (while the raw load is still running, or after the chunk has ended until it is sent).
    * - 1 to 32,767 (newer)
      - If the lane is consuming its chunk's tokens, the chunk ends there as bad and the token stays queued for
        its own chunk. Otherwise the token waits.
    * - 32,768 to 65,535 (older)
      - Popped and discarded at once, in every lane state, and counted nowhere.
 
-The chunk number is 16 bits wide so that a misplaced tok_tlast cannot shift a lane's tokens for good. With an
-early tok_tlast the chunk ends bad, and the rest of its tokens are older than the lane's next chunk and are
-discarded. With a missing tok_tlast the next chunk's first token ends the chunk bad and then starts its own
-chunk. Either way only the one chunk goes out stored, and the lane's later chunks are coded normally. A number
-of four bits could not tell an old token from a new one when LANES chunks apart wrap around, and two misplaced
-tok_tlast could then realign a lane onto the wrong chunk's bytes without any check failing.
+The chunk number is 16 bits wide so that a misplaced tok_tlast cannot shift a lane's tokens for good. With an early
+tok_tlast the chunk ends bad, and the rest of its tokens are older than the lane's next chunk and are discarded.
+With a missing tok_tlast the chunk ends bad at the token that brings p to S, and the rest is discarded in the same
+way. If its tokens stop short of S without tok_tlast, the lane waits for the rest or for its next chunk's first
+token, which ends the chunk bad and then starts its own chunk. Either way only the one chunk goes out stored, and
+the lane's later chunks are coded normally. A number of four bits could not tell an old token from a new one when
+LANES chunks apart wrap around, and two misplaced tok_tlast could then realign a lane onto the wrong chunk's bytes
+without any check failing.
 
 Output stream
 =============
@@ -616,7 +624,7 @@ Registers are 16 bits wide. Bits not listed read 0 and ignore writes.
      - CHUNKS_IN
      - RO
      - 0
-     - Chunks accepted on the raw stream, counted at their last beat
+     - Chunks accepted on the raw stream, each counted when its last beat passes from the ingress to its lane
    * - 0x09
      - CHUNKS_OUT
      - RO
@@ -669,18 +677,19 @@ leaves 0xFFFF, so that a burst of errors never reads as few or none. Both still 
 counters (CHUNKS_IN, CHUNKS_OUT, CHUNKS_STORED and CHUNKS_FALLBACK) still wrap.
 
 CORE_READY is 1 while the core domain is out of reset. It comes from the core through a two-flop synchronizer.
-BUSY is 1 while a lane or the packer holds a chunk. STREAM_OPEN is 1 from the first raw beat of a stream until its
-end marker has been sent.
+BUSY is 1 while a lane or the packer holds a chunk. BUSY is 0 when only bytes of an open stream wait for its next
+chunk. STREAM_OPEN is 1 from the first raw beat of a stream until the packer has taken its end marker. BUSY stays
+1 until that beat has been transferred.
 
 Snapshot
 --------
 
-STATUS bits 2:1, ERRORS and the counters (CHUNKS_FALLBACK included) reach the ring through a snapshot. The core loads them into held
-registers and raises a request, the ring side takes the held data two ring_clk edges after the request rises
-and raises an acknowledge, the core drops the request and the ring side drops the acknowledge. Then the cycle
-repeats. A read returns the last completed snapshot, so it lags the core. A value that has stayed unchanged in
-the core for 16 ring_clk periods is the one that a read returns, and after a core reset this holds from 24
-ring_clk periods after the reset ends.
+STATUS bits 2:1, ERRORS and the counters (CHUNKS_FALLBACK included) reach the ring through a snapshot. The core
+loads them into held registers and raises a request, the ring side takes the held data two ring_clk edges after the
+request rises and raises an acknowledge, the core drops the request and the ring side drops the acknowledge. Then
+the cycle repeats. A read returns the last completed snapshot, so it lags the core. A value that has stayed
+unchanged in the core for 16 ring_clk periods is the one that a read returns, and after a core reset this holds from
+24 ring_clk periods after the reset ends.
 
 Resets
 ======
@@ -693,12 +702,12 @@ Core reset
 ----------
 
 The core's ready and valid outputs go low by the third core_clk edge after core_rst_n falls, and transfers may
-complete up to that edge. While the core is in reset, raw_tready, tok_tready, tok_lane_ready and out_tvalid are
-low. A core reset loses every chunk in flight, including bytes of an open stream not yet sent, and empties the
-token queues. It clears the counters and ERRORS, and sets every lane's free slots to eight. The next chunk after
-the reset is chunk 0 of a new stream, so the match finder and the DMA engine must share core_rst_n with the
-block. A token whose chunk number does not match still makes its chunk bad, so a partner that missed the reset
-cannot corrupt the output silently.
+complete up to that edge. While the core is in reset, raw_tready, tok_tready, tok_lane_ready and out_tvalid are low.
+A core reset loses every chunk in flight, including bytes of an open stream not yet sent, and empties the token
+queues. It clears the counters and ERRORS, and sets every lane's free slots to eight. The next chunk after the reset
+is chunk 0 of a new stream, so the match finder and the DMA engine must share core_rst_n with the block. A partner
+that missed the reset makes the block's first chunks bad, but once its chunk numbers meet the block's, its tokens
+are checked against other chunks' bytes, and the output is not assured to decode until both are reset.
 
 Take edge 1 as the first rising edge of core_clk at which core_rst_n is sampled high. The synchronized reset ends
 after edge 2, and the ports then stay closed for three more cycles while the control synchronizers refill, so
@@ -715,7 +724,8 @@ core_clk cycles, counted from the end of the synchronized reset, and until it se
 Ring reset
 ----------
 
-While the ring node is in reset, ring_out_valid is low and input is dropped. A ring reset alone returns CONTROL to
+While the ring node is in reset, ring_out_valid is low and input is dropped. ring_out_valid is low by the third
+ring_clk edge after ring_rst_n falls. A ring reset alone returns CONTROL to
 0, so the core sees STORE_ALL = 0 and CLEAR_ERRORS = 0 once the synchronizers have passed it, and clears the
 snapshot registers to 0 until the next snapshot completes. Compression goes on. Frames in flight through the
 node are lost, so the ring master must repeat a frame that does not come back.
@@ -738,9 +748,9 @@ Requests that meet
      - Outcome
    * - Ring write of CONTROL near a chunk boundary
      - Every chunk uses one STORE_ALL value for all its beats. A chunk whose first beat is accepted two ring_clk
-       periods or more after the edge that samples B3 uses the new value. An earlier chunk that has not been
-       sent may use either value, because its first beat can wait in the ingress for its lane. A test that
-       needs a fixed outcome writes CONTROL while the raw stream is idle.
+       periods or more after the edge that samples B3 uses the new value. An earlier chunk whose first beat
+       still waits in the ingress for its lane may use either value. A test that needs a fixed outcome writes
+       CONTROL while the raw stream is idle.
    * - Error in the cycles around a change of CLEAR_ERRORS
      - An error in a cycle where the core sees CLEAR_ERRORS at 1 is not recorded in ERRORS. Within two ring_clk
        periods of the write that sets or clears the bit, either outcome is correct. The counters count the

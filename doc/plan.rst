@@ -1631,7 +1631,9 @@ them that fail at 800 ps and the worst slack at 869 ps, for each revision.
      - 1,180, 232
 
 The base's worst is -23 ps at 800 ps and the drop's -42 ps (its out_tready class). Hold at FF is +9.6 ps in the
-base (out_tready into the output skid) and +13.9 ps in the drop (the token check).
+base (out_tready into the output skid) and +13.9 ps in the drop (the token check). Figures of paths through the
+SRAM (the probability RAM class, the raw RAM address in the sequencer class, the totals and the worst slacks
+in this section and the next) rest on the SRAM's typical view and are estimates.
 
 Hold cells on the worst paths
 -----------------------------
