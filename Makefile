@@ -684,6 +684,8 @@ doc/g125_layout.png: build/g125/base/final.png build/g125/base/final/lze.def scr
 	python3 scripts/gate_picture.py --bank-gates --def build/g125/base/final/lze.def --image $< --output $@
 doc/g125b_layout.png: build/g125b/base/final.png build/g125b/base/final/lze.def scripts/gate_picture.py
 	python3 scripts/gate_picture.py --bank-gates --def build/g125b/base/final/lze.def --image $< --output $@
+doc/r18_layout.png: build/r18/base/final.png build/r18/base/final/lze.def scripts/gate_picture.py
+	python3 scripts/gate_picture.py --bank-gates --def build/r18/base/final/lze.def --image $< --output $@
 
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
