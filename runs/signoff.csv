@@ -223,6 +223,34 @@ lze-narrow-drop,setup_slack_ns,0.026935
 lze-narrow-drop,synth_cells,58138
 lze-narrow-drop,timed_endpoints,69855
 lze-narrow-drop,wire_length_um,705696
+lze-r18-base,bench_lane_chunk_cycles,74296
+lze-r18-base,cell_area_um2,12130.1
+lze-r18-base,core_area_um2,51769.6
+lze-r18-base,die_area_um2,53789.1
+lze-r18-base,excepted_endpoints,870
+lze-r18-base,exceptions,10
+lze-r18-base,hold_slack_ns,0.005311
+lze-r18-base,max_delays_ns,10.8
+lze-r18-base,period_ns,0.8
+lze-r18-base,power_mw,160.444
+lze-r18-base,setup_slack_ns,0.015827
+lze-r18-base,synth_cells,57732
+lze-r18-base,timed_endpoints,84346
+lze-r18-base,wire_length_um,710896
+lze-r18-drop,bench_lane_chunk_cycles,74296
+lze-r18-drop,cell_area_um2,12590.6
+lze-r18-drop,core_area_um2,51769.6
+lze-r18-drop,die_area_um2,53789.1
+lze-r18-drop,excepted_endpoints,870
+lze-r18-drop,exceptions,10
+lze-r18-drop,hold_slack_ns,0.006518
+lze-r18-drop,max_delays_ns,10.8
+lze-r18-drop,period_ns,0.8
+lze-r18-drop,power_mw,160.428
+lze-r18-drop,setup_slack_ns,0.00967
+lze-r18-drop,synth_cells,59878
+lze-r18-drop,timed_endpoints,85786
+lze-r18-drop,wire_length_um,722327
 lze-spare-base,bench_lane_chunk_cycles,74296
 lze-spare-base,cell_area_um2,12593.4
 lze-spare-base,core_area_um2,53214.7
