@@ -857,3 +857,13 @@ signoff-1.1:
 	cat build/release/base.out build/release/drop.out; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Worst setup (slow corner) and hold (fast corner) from scan_en in the shift mode on the finished layout as it
+# stands, into each clock's flops and clock gates, one corner a session
+.PHONY: scan-enable-report
+scan-enable-report:
+	test -f $(BUILD)/final/lze.odb -a -f $(BUILD)/final/lze.spef || { echo "scan-enable-report: FAIL (no finished layout in $(BUILD))"; exit 1; }
+	for corner in slow fast; do FINAL_DIR=$(BUILD)/final CORNERS=$$corner OUTPUT=$(BUILD)/final/scan_enable_$$corner.rpt \
+		$(LAYOUT) flow/scan_enable_report.tcl > $(BUILD)/final/scan_enable_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD)/final/scan_enable_$$corner.log; echo "scan-enable-report: FAIL"; exit 1; }; done
+	cat $(BUILD)/final/scan_enable_slow.rpt $(BUILD)/final/scan_enable_fast.rpt

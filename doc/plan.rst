@@ -1920,8 +1920,8 @@ Sign-off's shift mode held scan_en at 1, so no path from it was timed, neither i
 the 373 clock gates' test enables. Shift now leaves it free with its 2 ns port budget at the shift period of
 10 ns. Its paths into the ring node's flops cross from core_clk to ring_clk and are bounded to one shift period
 in place of the crossing bound. On release 1.7's finished base the
-worst scan_en setup slack was 7.6 ns into core_clk and hold +17.9 ps at FF, since the layout stages leave
-scan_en free and repair its paths at the functional period.
+worst scan_en setup slack was 7.6 ns into core_clk and hold +17.9 ps at FF (``make G125B=1
+scan-enable-report``), since the layout stages leave scan_en free and repair its paths at the functional period.
 
 CI runs the sign-off command's lock, design, bench, coverage and mutants on both shipped configurations, and its
 early checks on the base's placement from this flow.
