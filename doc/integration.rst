@@ -898,8 +898,8 @@ Clock insertion and skew of each 1.25 GHz grade
 
 The spine is balanced against core_clk's insertion and skew at the block's clock pin, which the project's clock
 check (``scripts/clock_report.py`` on the flow's extraction) gives over every register, SRAM clock pin and spare
-flop. Release 1.7 (below) is the one to take; release 1.6's figures are given for a controller already balanced
-against it.
+flop. Release 1.8 (its section below) is the one to take; releases 1.6 and 1.7 are given for a controller already
+balanced against them.
 
 .. list-table::
    :header-rows: 1
@@ -973,3 +973,51 @@ recording run r24.
    * - Outline, pins, pin order, port budgets, clocks' periods
      - 279.018 x 192.780 um; 380 and 475 ps; 0.800, 5 and 10 ns
      - unchanged (sign-off's frozen check against the finished narrow base)
+
+Release 1.8: bad chunks end at once
+===================================
+
+Release 1.8 is release 1.7's design with a repair in the token check, laid out again from synthesis: lze-r18-base
+and lze-r18-drop, with release 1.7's registers, clock gates, spare field, outline, ports, pins, pin order and port
+budgets. For the match finder, a chunk without tok_tlast now goes out stored instead of stalling the block (see
+Match finder above). ``make R18=1 VARIANT=base views`` (or ``drop``) writes the views to
+``build/r18/VARIANT/views/``, each corner in a session of its own. The shift mode's SDC now leaves scan_en free
+with its 2 ns budget, so the tester's scan enable is timed into every scan flop and clock gate at the 10 ns shift
+period.
+
+The layout is new, so core_clk's arrivals inside the block move. Figures from the recording run r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - core_clk at the sinks, extracted
+     - Release 1.8 base
+     - Release 1.8 drop
+   * - Insertion at SS (latest sink)
+     - 377.8 ps
+     - 378.4 ps
+   * - Earliest sink at SS
+     - 333.2 ps
+     - 341.6 ps
+   * - Skew at SS (limit 60 ps)
+     - 44.6 ps
+     - 36.8 ps
+   * - Insertion and skew at FF
+     - 246.7 ps, 27.4 ps
+     - 246.9 ps, 25.6 ps
+   * - Sign-off's port reference at SS and FF
+     - 336.9 ps, 222.6 ps
+     - 340.4 ps, 224.7 ps
+   * - Port holds at FF, both modes: out_tready, raw_tdata, tok_tdata
+     - +11.4, +18.0, +18.6 ps
+     - +8.0, +17.4, +15.7 ps
+   * - Setup at SS and hold at FF over all paths (estimates through the SRAM)
+     - +15.8 ps, +5.3 ps
+     - +9.7 ps, +6.5 ps
+   * - Power on the workload run at TT; static IR drop, worst rail
+     - 160.44 mW; 0.614%
+     - 160.43 mW; 0.628%
+
+A controller balanced against release 1.7 sees core_clk's insertion about 22 ps (base) and 21 ps (drop) later at
+SS and 12 ps later at FF, and rebalances its clock pin by that much.
