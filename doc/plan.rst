@@ -1925,3 +1925,15 @@ scan-enable-report``), since the layout stages leave scan_en free and repair its
 
 CI runs the sign-off command's lock, design, bench, coverage and mutants on both shipped configurations, and its
 early checks on the base's placement from this flow.
+
+Result
+------
+
+Both revisions closed in one pass of the flow, with no change to its settings. Sign-off in the recording run r26
+gives setup at SS of +15.8 ps (base, through the probability RAM and its derated check) and +9.7 ps (drop,
+out_tready into the output skid), hold at FF of +5.3 and +6.5 ps, all estimates through the SRAM's typical view,
+and shift setup of +521 and +549 ps with scan_en free. The project's clock check on extraction gives 44.6 ps of
+skew (base) and 36.8 ps (drop), with insertion at 377.8 and 378.4 ps, 2.2 and 1.6 ps under the 380 ps limit,
+since the tree stage's targets on its estimates came out at 376.2 and 382.6 ps, about 20 ps over release 1.7's.
+Power on the workload run is 160.44 and 160.43 mW. Coverage and mutants on the shipped configurations meet their
+bars (26 of 30 and 18 of 20 in both), with release 1.5's six survivors answered by their own tests in CI.
