@@ -509,3 +509,43 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,266 cells, 53,789 die
+   * - r26
+     - de5178c
+     - release 1.8 base
+     - recording sign-off, PASS
+     - +15.8 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,130 cells, 53,789 die
+   * - r26
+     - de5178c
+     - release 1.8 drop
+     - recording sign-off, PASS
+     - +9.7 (sign-off, estimate)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,591 cells, 53,789 die
+   * - r27
+     - 96d6f1a
+     - release 1.8 base
+     - release sign-off, PASS
+     - +15.8 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,130 cells, 53,789 die
+   * - r27
+     - 96d6f1a
+     - release 1.8 drop
+     - release sign-off, PASS
+     - +9.7 (sign-off, estimate)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,591 cells, 53,789 die
