@@ -9,61 +9,67 @@ specification is the [plan](doc/plan.rst) with the [interface](doc/interface.rst
 [design review](doc/design_review.rst) lists the cases found in each plan and their tests, and the
 [integration notes](doc/integration.rst) give what a chip team needs to place the block.
 
-![Finished release 1.7 base layout with its clock gates marked](doc/g125b_layout.png)
+![Finished release 1.8 base layout with its clock gates marked](doc/r18_layout.png)
 
-The picture is the finished base of release 1.7 (recording run r24): SRAMs in green, two tiers of four lanes around
+The picture is the finished base of release 1.8 (recording run r26): SRAMs in green, two tiers of four lanes around
 the central channel, the 344 bank clock gates in yellow, the 16 SRAM clock gates in cyan and the lane, packer and
-skid gates in red. `make doc/g125b_layout.png` draws it. Earlier releases' pictures are in `doc/`.
+skid gates in red. `make doc/r18_layout.png` draws it. Earlier releases' pictures are in `doc/`.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is release 1.6's design at core_clk 1.25 GHz (0.800 ns) with its clock tree leveled again, so that the
-base meets the 60 ps skew limit of the project's clock check, which release 1.6 missed (66.9 ps, listed). It keeps
-release 1.6's netlists, function (ECO 2 in the logic; firmware sees release 1.3's registers), SRAM, skid and bank
-clock gates, spare field and map, floorplan and placement, outline, ports, pins and pin order. `make G125B=1
-VARIANT=base|drop finish` builds it in `build/g125b/VARIANT/` from release 1.6's placed database; its sign-off
-configurations are lze-g125b-base and lze-g125b-drop, which include the locked 1.25 GHz limits unchanged. The
-plan's section "Lane tree leveling at 1.25 GHz" gives the cause and the leveling, and review cases L1 to L3 their
-tests. In short: the tree stage (`g125b/level.tcl`) levels every branch kind to one target per revision on
-estimates that follow the extraction rules, trying no step, a BUFx2, a BUFx4 and both at each root and keeping no
-option that ends over 8 ps late; three far bank branches of the base's lane 0 get their part of the tree rebuilt;
-the stage stops on a floor over 42 ps and refuses out_tready hold under +5 ps. No RTL changed.
+Release 1.8 is release 1.7's design with a repair in the token check, laid out again from synthesis at core_clk
+1.25 GHz (0.800 ns) in release 1.7's outline, ports, pins, pin order, spare field and map, with release 1.7's
+tree stage. A chunk that was already bad waited for tok_tlast or for a newer chunk's token. With tok_tlast missing
+and tokens sent behind the raw beats, that token waited behind the next chunk's raw beats, so the block stalled
+until a core reset. The lane now ends a chunk as bad at its first bad token, and at a good token without tok_tlast
+that fills the chunk; the chunk goes out stored and the lane's later chunks are coded (the interface, section
+Token rules and Chunk numbers). The constraints now derate the SRAM's setup and hold checks as they derate its
+delays, and the shift mode leaves scan_en free, so that its paths into the scan flops and the 373 clock gates' test
+enables are timed at the 10 ns shift period. `make R18=1 VARIANT=base|drop finish` builds it in `build/r18/VARIANT/`;
+its sign-off configurations are lze-r18-base and lze-r18-drop, which include the locked 1.25 GHz limits unchanged.
+The plan's section "Bad chunks that end at once" gives the cause and the changes, and review cases T1 to T4 their
+tests. Registers, port budgets and the rest of the function are release 1.7's.
 
-Release 1.7's figures, from its recording run r24 and checked again by its release run r25 from a fresh clone
-([r24](runs/r24-release-1.7-recording.rst), [r25](runs/r25-release-1.7.rst)). Setup, hold, IR drop and power are
+Release 1.8's figures, from its recording run r26 and checked again by its release run r27 from a fresh clone
+([r26](runs/r26-release-1.8-recording.rst), [r27](runs/r27-release-1.8.rst)). Setup, hold, IR drop and power are
 the sign-off command's, at SS for setup and FF for hold, with extracted parasitics; clock, threshold, floorplan and
-spare figures are the project's own checks on the same layouts. Release 1.6's are in brackets.
+spare figures are the project's own checks on the same layouts. Setup and hold over all paths take in paths through
+the SRAM, whose view is typical only, so they are estimates, as are power and IR drop. Release 1.7's are in brackets.
 
 | Target | Limit | Base | Drop |
 | --- | --- | --- | --- |
-| core_clk 1.25 GHz (0.800 ns), setup at SS, func | no negative slack | +21.5 ps (+14.1) | +28.5 ps (+20.2) |
-| Clock gate enables at the gate, worst setup at SS and hold at FF (flow's extraction, `make G125B=1 gate-report`; sign-off has no gating item of its own) | no negative slack | bank +98.2, +65.5 ps; skid +83.9, +78.6 ps | bank +100.5, +69.7 ps; skid +48.8, +70.8 ps |
-| Hold at FF, every mode | no negative slack | +5.7 ps (+5.0) | +4.4 ps (+6.6) |
-| Scan shift (10 ns) setup at SS; ring_clk (5 ns) | no negative slack | +484 ps (+490); met | +551 ps (+551); met |
-| core_clk skew at SS over every register, SRAM clock pin and spare flop (extracted) | at most 60 ps, aim 50 ps | 36.0 ps (66.9, listed miss) | 34.1 ps (50.6) |
-| core_clk insertion at SS | at most 380 ps | 355.1 ps (358.7) | 357.8 ps (356.8) |
-| core_clk insertion and skew at FF | recorded | 234.6, 30.1 ps (235.2, 39.4) | 235.2, 23.6 ps (236.5, 33.1) |
-| Port holds at FF, both modes: out_tready, raw_tdata, tok_tdata | no negative slack | +5.7, +16.4, +15.2 ps (+6.5, +20.5, +22.7) | +10.2, +16.6, +15.0 ps (+9.6, +20.7, +19.4) |
-| Power at TT, workload run | at most 170 mW | 158.58 mW (157.59) | 159.96 mW (158.87) |
-| Static IR drop, worst rail | at most 3% | 0.580% (0.497%) | 0.581% (0.613%) |
-| SLVT share of cells | at most 25% | 14.48% (12.75%) | 13.83% (14.60%) |
+| core_clk 1.25 GHz (0.800 ns), setup at SS, func (estimate) | no negative slack | +15.8 ps (+21.5) | +9.7 ps (+28.5) |
+| Clock gate enables at the gate, worst setup at SS and hold at FF (flow's extraction, `make R18=1 gate-report`; sign-off has no gating item of its own) | no negative slack | bank +111.4, +65.9 ps; skid +92.1, +69.3 ps | bank +110.3, +59.1 ps; skid +95.6, +66.3 ps |
+| Hold at FF, every mode (estimate) | no negative slack | +5.3 ps (+5.7) | +6.5 ps (+4.4) |
+| Scan shift (10 ns) setup at SS; ring_clk (5 ns) | no negative slack | +521 ps (+484); met | +549 ps (+551); met |
+| scan_en in shift, setup at SS and hold at FF (`make R18=1 scan-enable-report`) | no negative slack | +7,581 ps, +25.2 ps (untimed) | +7,596 ps, +33.3 ps (untimed) |
+| core_clk skew at SS over every register, SRAM clock pin and spare flop (extracted) | at most 60 ps, aim 50 ps | 44.6 ps (36.0) | 36.8 ps (34.1) |
+| core_clk insertion at SS | at most 380 ps | 377.8 ps (355.1) | 378.4 ps (357.8) |
+| core_clk insertion and skew at FF | recorded | 246.7, 27.4 ps (234.6, 30.1) | 246.9, 25.6 ps (235.2, 23.6) |
+| Port holds at FF, both modes: out_tready, raw_tdata, tok_tdata | no negative slack | +11.4, +18.0, +18.6 ps (+5.7, +16.4, +15.2) | +8.0, +17.4, +15.7 ps (+10.2, +16.6, +15.0) |
+| Power at TT, workload run (estimate) | at most 170 mW | 160.44 mW (158.58) | 160.43 mW (159.96) |
+| Static IR drop, worst rail (estimate) | at most 3% | 0.614% (0.580%) | 0.628% (0.581%) |
+| SLVT share of cells | at most 25% | 13.72% (14.48%) | 17.27% (13.83%) |
 | Signal layers | M1 to M7 | met (sign-off) | met |
-| Die, outline, ports, pins, pin order | 53,789 um2, the finished narrow base's | frozen: 0 changes | 0 changes |
-| Utilization at placement start | 57% within a point (base), about 62% (drop) | 56.99% | 58.69% (listed miss) |
-| Spare field, farthest logic cell | at most 80 um2, 25 um | 76.54 um2, 23.14 um | 76.54 um2, 23.25 um |
+| Die, outline, ports, pins, pin order | 53,789 um2, release 1.7's | frozen: 0 changes | 0 changes |
+| Utilization at placement start | 57% within a point (base), about 62% (drop) | 57.08% (56.99%) | 58.65% (listed miss) |
+| Spare field, farthest logic cell | at most 80 um2, 25 um | 76.54 um2, 23.44 um | 76.54 um2, 23.41 um |
+| Coverage (lines, branches); mutants caught (all, control) | 90%, 90%; 26 of 30, 14 of 20 | 97.97%, 95.47%; 26, 18 | 99.90%, 98.92%; 26, 18 |
 | Lane chunk cycles, workload run; SRAMs | at most 74,400; 24 | 74,296; 24 | 74,296; 24 |
 
 The project's own checks pass on both layouts: equivalence, scan shift through 16 chains, the four-state reset
 check, the status wrap, the SRAM access check, the gate check (373 gates), clocks, SLVT, the floorplan check with
-the spare figures and the pin contract, and the leveling's two bad inputs, which the tree stage refuses.
+the spare figures and the pin contract, and the leveling's two bad inputs, which the tree stage refuses. The bench's
+run of bad tokens stalls with release 1.7's token check planted (`make R18=1 FAULT=tests/faults/r18_bad_chunk_waits.patch
+bench-bad`, in CI).
 
-The recording run r24 is `make signoff SIGNOFF_FLAGS=--record` on e98b007 in the working checkout (2,199 s). The
-release run r25 is `make signoff` once from a fresh clone of d015f65 with `build/` empty (3,297 s): SIGNOFF PASS
-with `--release` for lze-g125b-base and lze-g125b-drop (31 passed each), releases 1.0 to 1.6 rebuilt to their
-sixteen recorded DEFs and release 1.7's layouts to r24's (`runs/g125b.md5`). CI (`.ci/run`, which runs
-`make test`) passed from a fresh clone of dc7bac8 with an empty HOME, after the release run: 126 passed, 0 failed,
-in 949 s. Release 1.7 is the commit that carries this README; its layouts build from e98b007, and the later
-commits change records, documents and the picture's make rule only.
+The recording run r26 is `make signoff SIGNOFF_FLAGS=--record` once from a fresh clone of de5178c (2,046 s). The
+release run r27 is `make signoff` once from a fresh clone of 96d6f1a with `build/` empty (2,100 s): SIGNOFF
+PASS with `--release` for lze-r18-base and lze-r18-drop (31 passed each), both layouts equal to r26's
+(`runs/r18.md5`). CI (`.ci/run`, which runs `make test`) passed from a fresh clone of 923d426 with an empty
+HOME, after the release run: 25 passed, 0 failed, in about 730 s. Release 1.8 is the commit that
+carries this README; its layouts build from de5178c, and the later commits change records, documents, the
+picture's make rule and the scan enable report only.
 
 ## Releases
 
@@ -76,7 +82,8 @@ commits change records, documents and the picture's make rule only.
 | 1.4 | Low power at 1.15 GHz: SRAM and skid clock gates, 164 mW against a 170 mW goal | aa44de1 | r17 | SIGNOFF PASS lze-lp-base, lze-lp-drop |
 | 1.5 | Bank clock gates and a narrower outline (53,789 um2), 154 mW at 1.15 GHz | 7be8a63 | r19 | SIGNOFF PASS lze-narrow-base, lze-narrow-drop |
 | 1.6 | Release 1.5's design at core_clk 1.25 GHz (0.800 ns), at most 170 mW; the base's skew a listed miss (66.9 ps) | 7de5a70 | r22 | SIGNOFF PASS lze-g125-base, lze-g125-drop |
-| 1.7 | Release 1.6 with its clock tree leveled again: skew 36.0 / 34.1 ps | the commit of this README | r25 | SIGNOFF PASS lze-g125b-base, lze-g125b-drop |
+| 1.7 | Release 1.6 with its clock tree leveled again: skew 36.0 / 34.1 ps | 7b40c9f | r25 | SIGNOFF PASS lze-g125b-base, lze-g125b-drop |
+| 1.8 | Release 1.7 with a bad chunk that no longer stalls the block, the SRAM's checks derated and scan_en timed in shift, laid out again | the commit of this README | r27 | SIGNOFF PASS lze-r18-base, lze-r18-drop |
 
 Each release's section, with its figures and runs, is in the [release history](doc/history.rst); the table of
 runs is [runs/runs.rst](runs/runs.rst) and the sign-off figures of each recording and release run are in
@@ -84,24 +91,25 @@ runs is [runs/runs.rst](runs/runs.rst) and the sign-off figures of each recordin
 
 ## Open
 
-- Hold margins are thin: the base's worst hold is out_tready into the output skid, +5.7 ps at FF (release 1.6:
-  +6.5 ps), whose setup (+21.5 ps) is under the hold repair rule's 50 ps floor, so no hold cell can go on it; the
-  drop's worst hold is +4.4 ps on a sequencer register (release 1.6: +6.6 ps).
-- The leveling's 8 ps acceptance is not met on every root: 56 of 377 branches (base) and 76 (drop) end outside
-  it on the tree stage's estimates, between -16.1 and +14.3 ps. The stage reports them and goes on; the clock
-  check on extraction is 36.0 and 34.1 ps.
-- The tree stage levels on placement estimates that follow the extraction rules, 15.7 ps over extraction on average
-  with a deviation of 2.1 ps on release 1.7's base; the post-route leveling on extracted arrivals that the plan
-  allows was not built, since both revisions came in under 50 ps without it.
-- Clock tree power rose by 0.86 mW (base) and 1.15 mW (drop) with the leveling buffers.
-- The drop's utilization miss stands as listed: 58.69% against its target (`signoff/pending`).
-- The base and the drop are synthesized at different periods (0.869 and 0.800 ns), as in release 1.6.
-- Release 1.6's base flow left CI with release 1.7 (CI builds release 1.7's base, which starts from release
-  1.6's placement); the release run still builds release 1.6 and compares its DEFs with `runs/g125.md5`.
-- The first recording run (r23) failed the base on a net and a cell of one name in the rebuilt branches; r24 is
-  the recording run.
+- Setup margins are thinner than release 1.7's: +15.8 ps in the base, through the probability RAM, whose checks
+  now carry the stand-in derate, and +9.7 ps in the drop (out_tready into the output skid). Both rest on the SRAM's
+  typical view.
+- core_clk insertion at SS is 377.8 ps (base) and 378.4 ps (drop) against the 380 ps limit. The tree stage
+  levels to the latest branch, and this layout's latest branches stood about 20 ps later than release 1.7's.
+- Hold margins stay thin: +5.3 ps (base, a token check scan link) and +6.5 ps (drop) at FF.
+- The leveling's 8 ps acceptance is not met on every root, as in release 1.7; the stage reports them and goes on.
+- The drop's utilization miss stands as listed: 58.65% against its target (`signoff/pending`). The base and the
+  drop are synthesized at different periods (0.869 and 0.800 ns), as in releases 1.6 and 1.7.
+- A chunk whose tokens stop short of its end without tok_tlast still waits for the rest or for its lane's next
+  chunk's first token, and a token overrun, a chunk over 256 beats or a missed core reset can still stall or
+  corrupt later chunks. These break the match finder's rules and are written down in the interface and the
+  integration notes, not repaired.
+- Scan enable's paths into the ring node's flops are bounded to one shift period as a crossing, with no hold check.
+- Releases 1.0 to 1.7, their ECO stages (`flow/eco.tcl`, `flow/eco2.tcl`, the ECO 2 file and its generator) and
+  their release runs (`make signoff-1.7` to `make signoff-1.1`) are no longer rebuilt by `make signoff` or CI,
+  since release 1.8's constraints changed beneath them; they build to their records at commit 7b40c9f.
 - As before: DRC is sampled by sign-off, there is no device-level LVS deck, and the SRAMs are typical-only black
-  boxes, so power and IR figures are estimates.
+  boxes, so timing, power and IR figures through them are estimates.
 
 ## Build, test and sign off
 
@@ -112,14 +120,14 @@ go to `build/`; make `build` a link to a folder outside the checkout if you like
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command, which CI (`.ci/run`) runs: model tests, benches, coverage, mutants, reset, access, gate and wrap checks of every release's sources, lock, design and bench of the sign-off configurations, the flows of release 1.0 (both revisions), ECO 1, the fast grade, the spare and ECO 2 layouts, the low-power and narrow bases and release 1.7's base, each against its recorded DEF MD5 with its own checks. One line a check, then `N passed, N failed`. |
-| `make signoff` | Release 1.7's release run: both revisions side by side from a clean build, each rebuilding releases 1.0 to 1.6 and comparing their sixteen DEFs with their records (`eco/*.md5`, `runs/*.md5`), release 1.7's flow at four threads against `runs/g125b.md5`, its views and own checks, and `signoff run --release`. `SIGNOFF_FLAGS=--record` makes it the recording run. Logs in `build/release/`. |
-| `make signoff-1.6` ... `make signoff-1.1` | The release runs of earlier releases, as they were released. |
-| `make G125B=1 VARIANT=base finish` | Release 1.7's layout of a revision; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check`, `gate-check`, `level-faults`, `estimate-compare` and `grade-config` take `G125B=1` too. |
-| `make G125=1`, `NARROW=1`, `LP=1`, `GRADE=fast ECO2=1`, `GRADE=fast SPARES=1`, `GRADE=fast`, `ECO=1`, none | The layouts of releases 1.6, 1.5, 1.4, 1.3 (ECO 2 and spare), 1.2, 1.1 and 1.0, in `build/g125`, `build/narrow`, `build/lp`, `build/eco2`, `build/spare`, `build/fast`, `build/eco` and `build/VARIANT`. |
-| `python3 scripts/clock_report.py build/g125b/base/final/clock_latency.txt --groups` | The project's clock check with the earliest and latest sinks and the median of each lane, the packer and the ingress. |
-| `python3 scripts/level_summary.py build/g125b/base/cts/cts.log` | The tree stage's leveling: floor, target, rebuilt branches, choices and errors. |
-| `python3 scripts/slack_classes.py --run build/signoff/lze-g125b-base --target-ns 0.800` | Sign-off's setup endpoints by timing class, with the port holds. |
+| `make test` | The test command, which CI (`.ci/run`) runs: the model tests of release 1.8's copy, the reset, status wrap, SRAM access and gate checks, the mutant benches and the load_done proof, two planted faults that must fail (a lane gate without its reset, release 1.7's token check), lock, design, bench, coverage and mutants of lze-r18-base and lze-r18-drop, and release 1.8's base through the whole flow against `runs/r18.md5` with its own checks and the sign-off command's early checks on its placement. One line a check, then `N passed, N failed`. |
+| `make signoff` | Release 1.8's release run: both revisions side by side from a clean build, each with its flow at four threads against `runs/r18.md5`, its views and own checks, and `signoff run --release`. `SIGNOFF_FLAGS=--record` makes it the recording run. Logs in `build/release/`. |
+| `make signoff-1.7` ... `make signoff-1.1` | The release runs of earlier releases, which build to their records at commit 7b40c9f. |
+| `make R18=1 VARIANT=base finish` | Release 1.8's layout of a revision; `views`, `check`, `clocks`, `vt`, `scan-check`, `equiv`, `xcheck`, `status-wrap`, `access-check`, `gate-check`, `bench-bad`, `level-faults`, `gate-report`, `scan-enable-report` and `grade-config` take `R18=1` too. |
+| `make G125B=1`, `G125=1`, `NARROW=1`, `LP=1`, `GRADE=fast ECO2=1`, `GRADE=fast SPARES=1`, `GRADE=fast`, `ECO=1`, none | The layouts of releases 1.7 to 1.0, in `build/g125b`, `build/g125`, `build/narrow`, `build/lp`, `build/eco2`, `build/spare`, `build/fast`, `build/eco` and `build/VARIANT`; they equal their records at 7b40c9f. |
+| `python3 scripts/clock_report.py build/r18/base/final/clock_latency.txt --groups` | The project's clock check with the earliest and latest sinks and the median of each lane, the packer and the ingress. |
+| `python3 scripts/level_summary.py build/r18/base/cts/cts.log` | The tree stage's leveling: floor, target, rebuilt branches, choices and errors. |
+| `python3 scripts/slack_classes.py --run build/signoff/lze-r18-base --target-ns 0.800` | Sign-off's setup endpoints by timing class, with the port holds. |
 
 ## Repository
 
@@ -129,7 +137,7 @@ go to `build/`; make `build` a link to a folder outside the checkout if you like
 | `rtl/`, `tb/`, `model/` | SystemVerilog (the revision packages in `rtl/base` and `rtl/drop`), the locked testbench and models, the Python reference model |
 | `tests/` | Model tests, vectors, planted faults, the benches and proofs beside the locked bench, the leveling's bad inputs |
 | `constraints/`, `flow/` | SDC of the functional and shift modes; layout stages in OpenROAD Tcl |
-| `eco/`, `power/`, `narrow/`, `g125/`, `g125b/` | Each release's patches and stage scripts: ECO 1 and 2, the low-power change, the bank gates and narrow outline, the 1.25 GHz hold rule, release 1.7's leveling |
+| `eco/`, `power/`, `narrow/`, `g125/`, `g125b/`, `r18/` | Each release's patches and stage scripts: ECO 1 and 2, the low-power change, the bank gates and narrow outline, the 1.25 GHz hold rule, release 1.7's leveling, release 1.8's token check repair with its bench cases and the outline and pins it is held to |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools, with their versions and which runs each step ([tools/README.rst](tools/README.rst)) |
 | `scripts/` | The project's own checks, reports, release scripts and CI |
 | `signoff/` | Sign-off configurations and templates, the locked limits, and the pending list of listed misses |
