@@ -7,9 +7,9 @@ shown are listed here as DR1 to DR11 with their fixes. Later changes to the arch
 way (R1 to R4), and so was ECO 1, the first change after release 1.0 (E1 to E5), the plan of the fast grade
 against the released project (F1 to F4), the plan of release 1.3, the spare field and ECO 2 (S1 to S5), and the plan of release 1.4, power recovery (P1 to
 P4), the plan of release 1.5, clock gating and a narrower outline (N1 to N4), the plan of release 1.6, a
-1.25 GHz grade (G1 to G4), the plan of release 1.7, lane tree leveling at 1.25 GHz (L1 to L3), and the plan of release 1.8, bad chunks that end at
-once (T1 to T4). Tests are named by their
-testbench run (``+test=NAME``), and layout checks by the run records that hold them.
+1.25 GHz grade (G1 to G4), the plan of release 1.7, lane tree leveling at 1.25 GHz (L1 to L3), the plan of release 1.8, bad
+chunks that end at once (T1 to T4), and the plan of release 1.9, tokens of an ended chunk (T5 and T6). Tests are
+named by their testbench run (``+test=NAME``), and layout checks by the run records that hold them.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +408,8 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
        token of it can pass p + n <= S, until a newer token arrives. With tokens behind the raw beats that token
        waits behind the next chunk's raw beats, which wait for this lane, so the block stalls until a core reset.
      - high
-     - The walk ends as bad at a good token without tok_tlast that brings p to S. The remaining tokens are popped
-       as older once the lane moves on.
+     - The walk ends as bad at a good token without tok_tlast that brings p to S. The remaining tokens are
+       discarded (T5).
      - bad (case ``missing_tlast``, tokens after raw beats); release 1.7's token check stalls it
        (``tests/faults/r18_bad_chunk_waits.patch``, in CI)
    * - T2
@@ -432,3 +432,22 @@ testbench run (``+test=NAME``), and layout checks by the run records that hold t
      - Shift leaves scan_en free with its 2 ns budget at the 10 ns shift period, its paths into the ring node
        bounded to one shift period.
      - Sign-off's shift setup and hold on both revisions, in the run record of release 1.8
+   * - T5
+     - A match finder with one token queue sends chunk 0's and chunk 1's tokens interleaved. Chunk 1 ends bad at
+       token 2, and its later tokens carry the lane's own number, so they wait in lane 1's queue until chunk 1 is
+       sent. Once lane 1 has fewer than four free slots its tok_lane_ready stays low, the queue's head is one of
+       chunk 1's tokens, chunk 0's remaining tokens wait behind it, and chunk 1 can only be sent after chunk 0.
+       The block stalls until a core reset. An early tok_tlast, and extra tokens after a good chunk's tok_tlast,
+       stall it the same way.
+     - high
+     - Once the walk is done, the lane pops the head token of its own chunk while it holds that chunk, and
+       discards it.
+     - one_queue (a broken token, an early tok_tlast, twelve tokens after tok_tlast); release 1.8's lane stalls
+       it (``tests/faults/r19_ended_chunk_holds.patch``, in CI)
+   * - T6
+     - walk_done stays set in the idle state after the packer has sent the chunk, when the lane's number is
+       already its next chunk's. A discard on walk_done alone would drop the next chunk's tokens that arrive
+       before its raw beats.
+     - high
+     - The discard requires the lane to hold its chunk (state not idle).
+     - to be named from the bench runs that fail with the idle exclusion removed

@@ -1893,12 +1893,12 @@ and so does a reserved kind in a middle token of a chunk without tok_tlast.
 Repair
 ------
 
-The walk now ends as bad at the violation itself, and at a good token without tok_tlast that brings p to S.
-The chunk's remaining tokens wait in the lane's queue as its own and are popped as older once the lane moves
-on, which is the path that an early tok_tlast already takes. The remaining tokens can fill the lane's eight
-slots, and tok_lane_ready then stays low for that lane until its chunk is sent, as for any full lane. A chunk
-whose tokens stop short of S without tok_tlast still waits for the rest or for its lane's next chunk's first
-token. That breaks the token rules, and the integration notes list it with the other rule breaks.
+The walk ends as bad at the violation itself, and at a good token without tok_tlast that brings p to S. The
+chunk's remaining tokens are discarded as they reach the head of the lane's queue: as the ended chunk's own while
+the lane still holds it, and as older once the lane has moved on (section "Tokens of an ended chunk"). They
+never hold the lane's slots until the chunk is sent. A chunk whose tokens stop short of S without tok_tlast
+still waits for the rest or for its lane's next chunk's first token. That breaks the token rules, and the
+integration notes list it with the other rule breaks.
 
 The bench's run of bad tokens gets two cases with each chunk's tokens after its raw beats (``missing_tlast``,
 and ``missing_tlast_kind`` with a reserved kind before the missing tok_tlast), and two chunks in case ``bad``
@@ -1937,3 +1937,50 @@ skew (base) and 36.8 ps (drop), with insertion at 377.8 and 378.4 ps, 2.2 and 1.
 since the tree stage's targets on its estimates came out at 376.2 and 382.6 ps, about 20 ps over release 1.7's.
 Power on the workload run is 160.44 and 160.43 mW. Coverage and mutants on the shipped configurations meet their
 bars (26 of 30 and 18 of 20 in both), with release 1.5's six survivors answered by their own tests in CI.
+
+Tokens of an ended chunk
+========================
+
+Release 1.9 is release 1.8's design with one change in the lane, laid out again from synthesis in the same
+outline, pins, spare field and map, with release 1.7's tree stage and release 1.8's constraints. The setting
+``R19=1`` applies ``r19/rtl.patch`` to release 1.8's copy (the lane, its token check and the bench's new run) and
+builds from the patched copy, with base and drop synthesized at 0.869 and 0.800 ns as before. The sign-off
+configurations ``lze-r19-base`` and ``lze-r19-drop`` include the locked 1.25 GHz limits unchanged and keep
+``[frozen]`` against ``r18/outline_pins.def``.
+
+Rule
+----
+
+The match finder may keep one output queue for all lanes, send its tokens in one fixed order and hold the token
+at its head until its registered copy of tok_lane_ready for that token's lane is high. Tokens of different
+lanes then wait behind each other. A lane whose chunk has ended (bad at a violation, at an early or missing
+tok_tlast, or past tok_tlast) may therefore not keep that chunk's later tokens until the packer has sent the
+chunk: sending it needs every earlier chunk, whose tokens can be queued behind them at the match finder.
+
+Change
+------
+
+The token check pops the head token in a third case: its number is the lane's own chunk, the walk is done and
+the lane holds that chunk (its state is not idle). The token is discarded and counted nowhere, as an older token
+is. The term excludes the idle state, since an idle lane's walk_done still belongs to its last chunk while its
+chunk number has already moved on to the next one, whose tokens may arrive before its raw beats. A chunk ended
+by a newer chunk's token keeps that token, which is not its own.
+
+Test
+----
+
+The bench gets a run ``one_queue`` whose match finder has one token queue in a fixed port order and one register
+stage on its copy of tok_lane_ready, with LANES = 8 and out_tready high. Chunk 0 (lane 0) is well formed; chunk 1
+(lane 1) has its tokens interleaved with chunk 0's at the port, then chunks 2 to 10 are small and well formed, the
+last ending the stream. Chunk 1 takes three forms: a broken token among its first four with tok_tlast on its
+last, tok_tlast on one of its first four tokens with the rest following, and a well-formed chunk followed by
+twelve more tokens with its number. The first two go out stored and counted as bad, the third coded. Release
+1.8's lane is kept as a fault (``tests/faults/r19_ended_chunk_holds.patch``), which must stall the run (``make
+R19=1 FAULT=... bench-one-queue``, in CI). Review case T5 lists the case and T6 the idle exclusion.
+
+Layout
+------
+
+Both revisions go through the whole flow once with the flow's settings unchanged, and are signed off at every
+target of the 1.25 GHz limits. A miss left on the routed database is fixed by a scripted ECO stage on it.
+Release 1.8's layout, configurations and release run stay in the tree outside ``make signoff`` and CI.
