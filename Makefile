@@ -19,6 +19,20 @@ GRADE_PERIOD_NS_fast := 0.869
 # Release 1.8 (R18=1): release 1.7's design with the token check's repair (r18/rtl.patch on the narrow copy),
 # through the whole flow again from synthesis in the same outline, pins and spare field, with release 1.7's tree
 # stage
+# Release 1.9 (R19=1): release 1.8's design with the lane discarding an ended chunk's later tokens (r19/rtl.patch on
+# release 1.8's copy), through the whole flow again from synthesis in the same outline, pins and spare field, with
+# release 1.7's tree stage
+ifeq ($(R19),1)
+ifneq ($(R18)$(G125B),)
+$(error R19=1, R18=1 and G125B=1 are different builds; give one)
+endif
+override G125 := 1
+BUILD ?= build/r19/$(VARIANT)
+CHECKS ?= build/checks/r19-$(VARIANT)
+GRADE_SRC := build/r19/src
+CTS_SCRIPT := build/g125b/flow/cts.tcl
+G125B_FILES := g125b/level.tcl tools/estimate_hooks.tcl
+endif
 ifeq ($(R18),1)
 ifneq ($(G125B),)
 $(error R18=1 and G125B=1 are different builds; give one)
@@ -195,9 +209,9 @@ finish: $(BUILD)/final/lze.gds $(BUILD)/final.png
 # A narrow layout keeps the row's height, the west pins' places and the east pins' heights of the finished low-power
 # base
 # The 1.25 GHz grade keeps every pin and the outline of the finished narrow base
-PIN_CONTRACT = $(if $(filter 1,$(NARROW)),$(if $(filter 1,$(G125)),--pin-contract $(if $(filter 1,$(R18)),$(R18_PINS),build/narrow/base/final/lze.def) \
+PIN_CONTRACT = $(if $(filter 1,$(NARROW)),$(if $(filter 1,$(G125)),--pin-contract $(if $(filter 1,$(R18) $(R19)),$(R18_PINS),build/narrow/base/final/lze.def) \
 	--die-height 192.78 --max-die-width 279.018,--pin-contract build/lp/base/final/lze.def --die-height 192.78 --max-die-width 282.5))
-# Release 1.8 is held to the outline and pins of release 1.7's finished base, which kept release 1.5's
+# Releases 1.8 and 1.9 are held to the outline and pins of release 1.7's finished base, which kept release 1.5's
 R18_PINS := r18/outline_pins.def
 # A spare layout's groups must reach every logic cell of the finished layout
 SPARE_CHECK = $(if $(filter 1,$(SPARES) $(ECO2)),--spares --coverage-def $(BUILD)/final/lze.def)
@@ -294,10 +308,10 @@ $(BUILD)/final.png: $(BUILD)/final/lze.odb flow/picture.tcl
 		|| (tail -20 $(BUILD)/final/picture.log; exit 1)
 
 # Clock insertion and skew on the extracted layout
-# Release 1.6's base core_clk skew is a listed miss (signoff/pending); releases 1.7 and 1.8 have none
+# Release 1.6's base core_clk skew is a listed miss (signoff/pending); releases 1.7 to 1.9 have none
 clocks: $(BUILD)/final/lze.odb
 	python3 scripts/clock_report.py $(BUILD)/final/clock_latency.txt --output $(BUILD)/final/clock_check.rpt --groups \
-		$(if $(filter 1,$(G125)),$(if $(filter 1,$(G125B) $(R18)),,|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
+		$(if $(filter 1,$(G125)),$(if $(filter 1,$(G125B) $(R18) $(R19)),,|| python3 scripts/listed_miss.py --key g125-$(VARIANT)-clock-skew \
 		--report $(BUILD)/final/clock_check.rpt --allowed '^FAIL core_clk: skew '))
 
 # Hand-off views: GDS, LEF abstract, netlist and SPEF of the finished layout, the SDC of each mode,
@@ -353,6 +367,9 @@ $(BUILD)/route_eco/inputs.sha: $(ROUTE_ECO_SCRIPT)
 endif
 ifeq ($(R18),1)
 $(PLACE_BUILD)/synth/inputs.sha: build/r18/src/applied
+endif
+ifeq ($(R19),1)
+$(PLACE_BUILD)/synth/inputs.sha: build/r19/src/applied
 endif
 ifeq ($(NARROW),1)
 $(PLACE_BUILD)/synth/inputs.sha: build/narrow/src/applied
@@ -428,6 +445,23 @@ $(R18_SRC)/applied: $(R18_SRC)/inputs.sha $(NARROW_SRC)/applied
 		|| { cat $(R18_SRC)/patch.log; exit 1; }
 	for variant in base drop; do python3 scripts/eco_design.py $(R18_SRC)/designs/lze_$$variant.json $(R18_SRC) \
 		build/r18/designs/lze_r18_$$variant.json || exit 1; done
+	touch $@
+
+# Release 1.9's copy: release 1.8's copy with r19/rtl.patch applied (the lane's discard of an ended chunk's later
+# tokens and the bench's test of it), and its design files
+R19_SRC := build/r19/src
+R19_PATCH := r19/rtl.patch
+.PHONY: r19-src
+r19-src: $(R19_SRC)/applied
+$(R19_SRC)/inputs.sha: FORCE
+	@mkdir -p $(@D) && python3 scripts/stage_hash.py $@ $(R19_PATCH) scripts/eco_design.py
+$(R19_SRC)/applied: $(R19_SRC)/inputs.sha $(R18_SRC)/applied
+	cd $(R19_SRC) && rm -rf $(ECO_SOURCES)
+	cp -r $(addprefix $(R18_SRC)/,$(ECO_SOURCES)) $(R19_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(R19_SRC) < $(R19_PATCH) > $(R19_SRC)/patch.log \
+		|| { cat $(R19_SRC)/patch.log; exit 1; }
+	for variant in base drop; do python3 scripts/eco_design.py $(R19_SRC)/designs/lze_$$variant.json $(R19_SRC) \
+		build/r19/designs/lze_r19_$$variant.json || exit 1; done
 	touch $@
 
 # The narrow tree stage: the low-power stage's copy with narrow/cts.patch applied
@@ -526,8 +560,8 @@ endif
 ifneq ($(filter 1,$(ECO))$(GRADE),)
 ifneq ($(GRADE),)
 # Design file and sign-off configuration of the grade's revision; the spare and ECO 2 layouts have their own
-GRADE_CONFIG = $(if $(filter 1,$(R18)),r18,$(if $(filter 1,$(G125B)),g125b,$(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE))))))))
-GRADE_DESIGN = $(if $(filter 1,$(R18)),build/r18/designs/lze_r18_$(VARIANT).json,$(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json))))
+GRADE_CONFIG = $(if $(filter 1,$(R19)),r19,$(if $(filter 1,$(R18)),r18,$(if $(filter 1,$(G125B)),g125b,$(if $(filter 1,$(G125)),g125,$(if $(filter 1,$(NARROW)),narrow,$(if $(filter 1,$(LP)),lp,$(if $(filter 1,$(ECO2)),eco2,$(if $(filter 1,$(SPARES)),spare,$(GRADE)))))))))
+GRADE_DESIGN = $(if $(filter 1,$(R19)),build/r19/designs/lze_r19_$(VARIANT).json,$(if $(filter 1,$(R18)),build/r18/designs/lze_r18_$(VARIANT).json,$(if $(filter 1,$(NARROW)),build/narrow/designs/lze_narrow_$(VARIANT).json,$(if $(filter 1,$(LP)),build/lp/designs/lze_lp_$(VARIANT).json,$(if $(filter 1,$(ECO2)),build/eco2/designs/lze_eco2_$(VARIANT).json,build/eco/designs/lze_eco_$(VARIANT).json)))))
 .PHONY: grade-config
 grade-config: $(GRADE_SRC)/applied
 	python3 scripts/grade_files.py --design $(GRADE_DESIGN) \

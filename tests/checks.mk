@@ -119,15 +119,22 @@ estimate-compare: $(BUILD)/final/lze.odb
 	python3 scripts/estimate_compare.py $(BUILD)/final/clock_latency.txt $(CHECKS)/estimates/est_m5.txt \
 		$(CHECKS)/estimates/est_rules.txt
 
-# The top-level bench's run of bad tokens on the copy, where FAULT can plant a bug. Release 1.7's token check
-# (tests/faults/r18_bad_chunk_waits.patch) must stall in it.
-.PHONY: bench-bad
-bench-bad: check-copy $(CHECK_SRC)/applied
-	@mkdir -p $(CHECK_OUT)/bench-bad; \
+# One run of the top-level bench (BENCH_TEST, by default bad) on the copy, where FAULT can plant a bug. Release
+# 1.7's token check (tests/faults/r18_bad_chunk_waits.patch) must stall in run bad, and release 1.8's, which keeps
+# an ended chunk's later tokens (tests/faults/r19_ended_chunk_holds.patch), in run one_queue.
+BENCH_TEST ?= bad
+.PHONY: bench-test bench-bad bench-one-queue
+bench-bad: BENCH_TEST := bad
+bench-bad: bench-test
+bench-one-queue: BENCH_TEST := one_queue
+bench-one-queue: bench-test
+bench-test: check-copy $(CHECK_SRC)/applied
+	@mkdir -p $(CHECK_OUT)/bench-$(BENCH_TEST); \
 	printf '%s\n' $(CHECK_RTL) $(CHECK_SRC)/tb/fakeram_256x128.sv $(CHECK_SRC)/tb/models/ICGx1_ASAP7_75t_R.sv \
-		$(CHECK_SRC)/tb/lze_tb.sv > $(CHECK_OUT)/bench-bad/files.f; \
-	$(call simulate,$(CHECK_OUT)/bench-bad/files.f,lze_tb) +test=bad +cases=$(CHECK_SRC)/tests/cases/ \
-		+period_ns=$(CORE_PERIOD_NS) > $(CHECK_OUT)/bench-bad/sim.log 2>&1; status=$$?; \
-	grep -m3 "watchdog\|ERROR" $(CHECK_OUT)/bench-bad/sim.log; verdict=$$(grep "^BENCH " $(CHECK_OUT)/bench-bad/sim.log | tail -1); \
-	echo "bench-bad: $${verdict:-no verdict} (exit $$status)"; \
-	[ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_OUT)/bench-bad/sim.log)" = "BENCH PASS" ]
+		$(CHECK_SRC)/tb/lze_tb.sv > $(CHECK_OUT)/bench-$(BENCH_TEST)/files.f; \
+	$(call simulate,$(CHECK_OUT)/bench-$(BENCH_TEST)/files.f,lze_tb) +test=$(BENCH_TEST) +cases=$(CHECK_SRC)/tests/cases/ \
+		+period_ns=$(CORE_PERIOD_NS) > $(CHECK_OUT)/bench-$(BENCH_TEST)/sim.log 2>&1; status=$$?; \
+	grep -m3 "watchdog\|ERROR" $(CHECK_OUT)/bench-$(BENCH_TEST)/sim.log; \
+	verdict=$$(grep "^BENCH " $(CHECK_OUT)/bench-$(BENCH_TEST)/sim.log | tail -1); \
+	echo "bench $(BENCH_TEST): $${verdict:-no verdict} (exit $$status)"; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_OUT)/bench-$(BENCH_TEST)/sim.log)" = "BENCH PASS" ]
