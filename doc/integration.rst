@@ -251,8 +251,10 @@ The match finder must do the following.
 * Keep to the token rules (tokens cover the chunk exactly, distances stay inside it, a length-two match reaches
   at most 128 bytes back). The base revision takes no rep1 to rep3 tokens.
 
-A chunk whose tokens break the token rules or misplace tok_tlast goes out stored and is counted, so the output still
-decodes to the raw data. A chunk over 256 beats or a missed core reset can corrupt later chunks until a core reset,
+The match finder may keep one output queue for all lanes, sent in a fixed order, and hold the token at its head
+until its copy of that token's lane ready is high. A lane discards the later tokens of a chunk that has ended, so
+a bad chunk does not hold such a queue. A chunk whose tokens break the token rules or misplace tok_tlast goes out
+stored and is counted, so the output still decodes to the raw data. A chunk over 256 beats or a missed core reset can corrupt later chunks until a core reset,
 a token overrun can stall the block, and a chunk whose tokens stop short of its end without tok_tlast waits for the
 rest or for its lane's next chunk's first token.
 

@@ -401,9 +401,9 @@ decisions.
 
 Every token of a chunk is checked in order up to its first violation, also after the lane has stopped coding for
 size or for STORE_ALL, so whether a chunk is bad depends only on its tokens. The chunk ends at its first bad token.
-Its remaining tokens wait in the lane's queue and are discarded as older once the lane has moved on to its next
-chunk. A bad chunk goes out stored, so its data still decodes correctly. It sets ERRORS.BAD_CHUNK and counts one in
-CHUNKS_BAD and one in CHUNKS_STORED.
+The lane discards its remaining tokens as they reach the head of its queue, and counts them nowhere, so they never
+hold its token slots. A bad chunk goes out stored, so its data still decodes correctly. It sets ERRORS.BAD_CHUNK
+and counts one in CHUNKS_BAD and one in CHUNKS_STORED.
 
 Chunk numbers
 -------------
@@ -418,8 +418,10 @@ the token at the head of its queue the lane takes d = (token number - lane's chu
    * - d
      - Handling
    * - 0
-     - The lane's own chunk. The token is consumed while the lane codes or checks that chunk, and waits at other
-       times (while the raw load is still running, or after the chunk has ended until it is sent).
+     - The lane's own chunk. The token is consumed while the lane codes or checks that chunk, and waits while the
+       lane is idle or its raw load is still running. Once the chunk has ended (at its first bad token, after
+       tok_tlast, or at a good token without tok_tlast that brings p to S), the token is popped and discarded
+       until the chunk is sent, and counted nowhere.
    * - 1 to 32,767 (newer)
      - If the lane is consuming its chunk's tokens, the chunk ends there as bad and the token stays queued for
        its own chunk. Otherwise the token waits.
@@ -427,13 +429,14 @@ the token at the head of its queue the lane takes d = (token number - lane's chu
      - Popped and discarded at once, in every lane state, and counted nowhere.
 
 The chunk number is 16 bits wide so that a misplaced tok_tlast cannot shift a lane's tokens for good. With an early
-tok_tlast the chunk ends bad, and the rest of its tokens are older than the lane's next chunk and are discarded.
-With a missing tok_tlast the chunk ends bad at the token that brings p to S, and the rest is discarded in the same
-way. If its tokens stop short of S without tok_tlast, the lane waits for the rest or for its next chunk's first
-token, which ends the chunk bad and then starts its own chunk. Either way only the one chunk goes out stored, and
-the lane's later chunks are coded normally. A number of four bits could not tell an old token from a new one when
-LANES chunks apart wrap around, and two misplaced tok_tlast could then realign a lane onto the wrong chunk's bytes
-without any check failing.
+tok_tlast the chunk ends bad there, and the lane discards the rest of its tokens, while it holds the chunk as its
+own and after it has moved on as older. With a missing tok_tlast the chunk ends bad at the token that brings p to
+S, and the rest is discarded in the same way. If its tokens stop short of S without tok_tlast, the lane waits for
+the rest or for its next chunk's first token, which ends the chunk bad and then starts its own chunk. In each case
+only the one chunk goes out stored, and the lane's later chunks are coded normally. Tokens that follow a good
+chunk's tok_tlast with its number are discarded in the same way, and the chunk is coded. A number of four bits
+could not tell an old token from a new one when LANES chunks apart wrap around, and two misplaced tok_tlast could
+then realign a lane onto the wrong chunk's bytes without any check failing.
 
 Output stream
 =============
@@ -765,7 +768,8 @@ Requests that meet
      - The order is free. The packer sends the chunks in arrival order whichever finished first.
    * - Token for a lane while its chunk is being released
      - The order is free. A token of the lane's next chunk waits before the release and is consumed after it. A
-       late token of the released chunk waits before the release and is discarded as older after it.
+       late token of the released chunk is discarded either way: as the ended chunk's own before the release, and as
+       older after it.
    * - Raw beat and token of the same lane in one cycle
      - The order is free. Both are accepted, and tokens may run ahead of the raw beats or behind them.
    * - Token overrun and a token for another lane
