@@ -720,6 +720,8 @@ doc/g125b_layout.png: build/g125b/base/final.png build/g125b/base/final/lze.def 
 	python3 scripts/gate_picture.py --bank-gates --def build/g125b/base/final/lze.def --image $< --output $@
 doc/r18_layout.png: build/r18/base/final.png build/r18/base/final/lze.def scripts/gate_picture.py
 	python3 scripts/gate_picture.py --bank-gates --def build/r18/base/final/lze.def --image $< --output $@
+doc/r19_layout.png: build/r19/base/final.png build/r19/base/final/lze.def scripts/gate_picture.py
+	python3 scripts/gate_picture.py --bank-gates --def build/r19/base/final/lze.def --image $< --output $@
 
 # Worst setup path of each timing class of the fast grade's plan, on the finished layout as it stands (no
 # prerequisite, so that release 1.1's layouts can be read at the grade's period without a rebuild):
@@ -759,14 +761,30 @@ vt:
 test:
 	scripts/ci_checks.sh
 
-# Release 1.8: both revisions side by side from a clean build. Each builds its layout from synthesis at four
-# threads and compares it with runs/r18.md5, then runs its own checks and the sign-off command on it. Each revision
-# takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the recording run. Releases 1.0 to 1.7 and
-# their ECO stages are rebuilt and compared with their records by make signoff-1.7 at commit 7b40c9f, since this
-# release's constraints changed beneath them.
+# Release 1.9: both revisions side by side from a clean build. Each builds its layout from synthesis at four
+# threads and compares it with runs/r19.md5, then runs its own checks and the sign-off command on it. Each revision
+# takes SIGNOFF_THREADS cores. make signoff SIGNOFF_FLAGS=--record is the recording run. Release 1.8 stays as
+# make signoff-1.8. Releases 1.0 to 1.7 and their ECO stages are rebuilt and compared with their records by make
+# signoff-1.7 at commit 7b40c9f, since release 1.8's constraints changed beneath them.
 SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?= --release
 signoff:
+	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/r19-*.md5; status=0; \
+	$(MAKE) eco-src eco2-src lp-src narrow-src r18-src r19-src > build/release/src.out 2>&1 || { cat build/release/src.out; exit 1; }; \
+	scripts/release_r19.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
+	scripts/release_r19.sh drop $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/drop.out 2>&1 & drop=$$!; \
+	wait $$base || status=1; wait $$drop || status=1; \
+	cat build/release/base.out build/release/drop.out; \
+	if ls build/release/r19-*.md5 > /dev/null 2>&1; then cat build/release/r19-base.md5 build/release/r19-drop.md5 \
+		> build/release/r19.md5; echo "make signoff: release 1.9 DEF MD5s recorded in build/release/r19.md5"; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# Release 1.8: both revisions side by side from a clean build, as released in run r27 at commit 4319e70. Each builds
+# its layout from synthesis at four threads and compares it with runs/r18.md5, then runs its own checks and the
+# sign-off command on it. make signoff-1.8 SIGNOFF_FLAGS=--record was its recording run.
+.PHONY: signoff-1.8
+signoff-1.8:
 	@start=$$(date +%s); mkdir -p build/release; rm -f build/release/r18-*.md5; status=0; \
 	$(MAKE) eco-src eco2-src lp-src narrow-src r18-src > build/release/src.out 2>&1 || { cat build/release/src.out; exit 1; }; \
 	scripts/release_r18.sh base $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/release/base.out 2>&1 & base=$$!; \
