@@ -450,4 +450,6 @@ named by their testbench run (``+test=NAME``), and layout checks by the run reco
        before its raw beats.
      - high
      - The discard requires the lane to hold its chunk (state not idle).
-     - to be named from the bench runs that fail with the idle exclusion removed
+     - basic, stored and bad (wrong output bytes), streams (case ``tokens_first``) and fallback (both stall),
+       each failing with the idle exclusion taken out (``tests/faults/r19_idle_discard.patch``, run once on the
+       base's copy, run record of release 1.9)
