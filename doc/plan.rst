@@ -1974,9 +1974,12 @@ stage on its copy of tok_lane_ready, with LANES = 8 and out_tready high. Chunk 0
 (lane 1) has its tokens interleaved with chunk 0's at the port, then chunks 2 to 10 are small and well formed, the
 last ending the stream. Chunk 1 takes three forms: a broken token among its first four with tok_tlast on its
 last, tok_tlast on one of its first four tokens with the rest following, and a well-formed chunk followed by
-twelve more tokens with its number. The first two go out stored and counted as bad, the third coded. Release
-1.8's lane is kept as a fault (``tests/faults/r19_ended_chunk_holds.patch``), which must stall the run (``make
-R19=1 FAULT=... bench-one-queue``, in CI). Review case T5 lists the case and T6 the idle exclusion.
+twelve more tokens with its number. The first two go out stored and counted as bad, the third coded. The run
+follows run ``bad`` in the same simulation (``+test=bad +then=one_queue``), since the sign-off command takes at
+most twelve bench runs and the list is full. Release 1.8's lane is kept as a fault
+(``tests/faults/r19_ended_chunk_holds.patch``), which must stall the run (``make R19=1 FAULT=... bench-one-queue``,
+in CI). Review case T5 lists the case and T6 the idle exclusion, which other runs catch (run ``one_queue`` does
+not).
 
 Layout
 ------
