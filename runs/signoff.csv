@@ -251,6 +251,34 @@ lze-r18-drop,setup_slack_ns,0.00967
 lze-r18-drop,synth_cells,59878
 lze-r18-drop,timed_endpoints,85786
 lze-r18-drop,wire_length_um,722327
+lze-r19-base,bench_lane_chunk_cycles,74296
+lze-r19-base,cell_area_um2,12175.1
+lze-r19-base,core_area_um2,51769.6
+lze-r19-base,die_area_um2,53789.1
+lze-r19-base,excepted_endpoints,870
+lze-r19-base,exceptions,10
+lze-r19-base,hold_slack_ns,0.005287
+lze-r19-base,max_delays_ns,10.8
+lze-r19-base,period_ns,0.8
+lze-r19-base,power_mw,159.965
+lze-r19-base,setup_slack_ns,0.022713
+lze-r19-base,synth_cells,57884
+lze-r19-base,timed_endpoints,84346
+lze-r19-base,wire_length_um,708360
+lze-r19-drop,bench_lane_chunk_cycles,74296
+lze-r19-drop,cell_area_um2,12547.5
+lze-r19-drop,core_area_um2,51769.6
+lze-r19-drop,die_area_um2,53789.1
+lze-r19-drop,excepted_endpoints,870
+lze-r19-drop,exceptions,10
+lze-r19-drop,hold_slack_ns,0.005321
+lze-r19-drop,max_delays_ns,10.8
+lze-r19-drop,period_ns,0.8
+lze-r19-drop,power_mw,160.636
+lze-r19-drop,setup_slack_ns,0.014601
+lze-r19-drop,synth_cells,59771
+lze-r19-drop,timed_endpoints,85786
+lze-r19-drop,wire_length_um,701527
 lze-spare-base,bench_lane_chunk_cycles,74296
 lze-spare-base,cell_area_um2,12593.4
 lze-spare-base,core_area_um2,53214.7
