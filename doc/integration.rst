@@ -900,7 +900,7 @@ Clock insertion and skew of each 1.25 GHz grade
 
 The spine is balanced against core_clk's insertion and skew at the block's clock pin, which the project's clock
 check (``scripts/clock_report.py`` on the flow's extraction) gives over every register, SRAM clock pin and spare
-flop. Release 1.8 (its section below) is the one to take; releases 1.6 and 1.7 are given for a controller already
+flop. Release 1.9 (its section below) is the one to take; releases 1.6 to 1.8 are given for a controller already
 balanced against them.
 
 .. list-table::
@@ -1023,3 +1023,50 @@ The layout is new, so core_clk's arrivals inside the block move. Figures from th
 
 A controller balanced against release 1.7 sees core_clk's insertion about 22 ps (base) and 21 ps (drop) later at
 SS and 12 ps later at FF, and rebalances its clock pin by that much.
+
+Release 1.9: tokens of an ended chunk
+=====================================
+
+Release 1.9 is release 1.8's design with the lane discarding an ended chunk's later tokens, laid out again from
+synthesis: lze-r19-base and lze-r19-drop, with release 1.8's registers, clock gates, spare field, outline, ports,
+pins, pin order, port budgets and constraints. For the match finder, one token queue for all lanes is now safe
+(see Match finder above). ``make R19=1 VARIANT=base views`` (or ``drop``) writes the views to
+``build/r19/VARIANT/views/``, each corner in a session of its own.
+
+The layout is new, so core_clk's arrivals inside the block move. Figures from the recording run r28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - core_clk at the sinks, extracted
+     - Release 1.9 base
+     - Release 1.9 drop
+   * - Insertion at SS (latest sink)
+     - 370.8 ps
+     - 360.6 ps
+   * - Earliest sink at SS
+     - 338.8 ps
+     - 321.4 ps
+   * - Skew at SS (limit 60 ps)
+     - 32.0 ps
+     - 39.2 ps
+   * - Insertion and skew at FF
+     - 244.9 ps, 24.9 ps
+     - 233.3 ps, 26.7 ps
+   * - Sign-off's port reference at SS and FF
+     - 338.3 ps, 223.2 ps
+     - 322.6 ps, 212.0 ps
+   * - Port holds at FF, both modes: out_tready, raw_tdata, tok_tdata
+     - +13.6, +28.7, +27.0 ps
+     - +5.3, +18.5, +18.5 ps
+   * - Setup at SS and hold at FF over all paths (estimates through the SRAM)
+     - +22.7 ps, +5.3 ps
+     - +14.6 ps, +5.3 ps
+   * - Power on the workload run at TT; static IR drop, worst rail
+     - 159.96 mW; 0.422%
+     - 160.64 mW; 0.498%
+
+A controller balanced against release 1.8 sees core_clk's port reference about 1 ps later (base) and 18 ps
+earlier (drop) at SS, and 1 ps later and 13 ps earlier at FF, and rebalances its clock pin by that much.
+
