@@ -549,3 +549,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,591 cells, 53,789 die
+   * - r28
+     - 7e3a7b5
+     - release 1.9 base
+     - recording sign-off, PASS
+     - +22.7 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,175 cells, 53,789 die
+   * - r28
+     - 7e3a7b5
+     - release 1.9 drop
+     - recording sign-off, PASS
+     - +14.6 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,548 cells, 53,789 die
