@@ -1987,3 +1987,14 @@ Layout
 Both revisions go through the whole flow once with the flow's settings unchanged, and are signed off at every
 target of the 1.25 GHz limits. A miss left on the routed database is fixed by a scripted ECO stage on it.
 Release 1.8's layout, configurations and release run stay in the tree outside ``make signoff`` and CI.
+
+Result
+------
+
+Both revisions closed in one pass of the flow, with no change to its settings and no ECO stage beyond the flow's
+own. Sign-off in the recording run r28 gives setup at SS of +22.7 ps (base, out_tready into the output skid) and
++14.6 ps (drop, a probability register into the range coder's bound), hold at FF of +5.3 ps in both, all estimates
+through the SRAM's typical view, and shift setup of +507 and +537 ps. The project's clock check on extraction
+gives 32.0 ps of skew (base) and 39.2 ps (drop), with insertion at 370.8 and 360.6 ps against the 380 ps limit.
+Power on the workload run is 159.96 and 160.64 mW. Coverage and mutants on the shipped configurations meet their
+bars (26 of 30 and 18 of 20 in both), with release 1.5's six survivors answered by their own tests in CI.
