@@ -569,3 +569,23 @@ Each run has a record beside this table.
      - 0
      - 0
      - 12,548 cells, 53,789 die
+   * - r29
+     - bf1649a
+     - release 1.9 base
+     - release sign-off, PASS
+     - +22.7 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,175 cells, 53,789 die
+   * - r29
+     - bf1649a
+     - release 1.9 drop
+     - release sign-off, PASS
+     - +14.6 (sign-off, estimate)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 12,548 cells, 53,789 die
