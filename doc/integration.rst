@@ -252,11 +252,15 @@ The match finder must do the following.
   at most 128 bytes back). The base revision takes no rep1 to rep3 tokens.
 
 The match finder may keep one output queue for all lanes, sent in a fixed order, and hold the token at its head
-until its copy of that token's lane ready is high. A lane discards the later tokens of a chunk that has ended, so
-a bad chunk does not hold such a queue. A chunk whose tokens break the token rules or misplace tok_tlast goes out
-stored and is counted, so the output still decodes to the raw data. A chunk over 256 beats or a missed core reset can corrupt later chunks until a core reset,
-a token overrun can stall the block, and a chunk whose tokens stop short of its end without tok_tlast waits for the
-rest or for its lane's next chunk's first token.
+until its copy of that token's lane ready is high, as long as no token of chunk k + LANES is queued ahead of a
+token of a chunk before chunk k. Lane k mod LANES keeps the tokens of chunk k + LANES until chunk k has been sent,
+and the packer sends chunk k only after every earlier chunk, so such a token at the head would wait for tokens
+queued behind it. With LANES = 8, for example, chunk 9's tokens go after chunk 0's last token. A lane discards the
+later tokens of a chunk that has ended, so a bad chunk does not hold such a queue. A chunk whose tokens break the
+token rules or misplace tok_tlast goes out stored and is counted, so the output still decodes to the raw data. A
+chunk over 256 beats or a missed core reset can corrupt later chunks until a core reset, a token overrun can stall
+the block, and a chunk whose tokens stop short of its end without tok_tlast waits for the rest or for its lane's
+next chunk's first token.
 
 DMA engine
 ==========
@@ -1029,9 +1033,9 @@ Release 1.9: tokens of an ended chunk
 
 Release 1.9 is release 1.8's design with the lane discarding an ended chunk's later tokens, laid out again from
 synthesis: lze-r19-base and lze-r19-drop, with release 1.8's registers, clock gates, spare field, outline, ports,
-pins, pin order, port budgets and constraints. For the match finder, one token queue for all lanes is now safe
-(see Match finder above). ``make R19=1 VARIANT=base views`` (or ``drop``) writes the views to
-``build/r19/VARIANT/views/``, each corner in a session of its own.
+pins, pin order, port budgets and constraints. An ended chunk's later tokens no longer wait in its lane, and Match
+finder above gives the order that one token queue for all lanes must keep. ``make R19=1 VARIANT=base views`` (or
+``drop``) writes the views to ``build/r19/VARIANT/views/``, each corner in a session of its own.
 
 The layout is new, so core_clk's arrivals inside the block move. Figures from the recording run r28.
 

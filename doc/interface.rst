@@ -294,11 +294,11 @@ port until the lane pops it, so tokens still in the ingress pipeline count. tok_
 that is high while at least four of lane i's slots are free. A token transferred in cycle c is counted in
 tok_lane_ready from cycle c+2 on. A pop reaches the count a few cycles after it happens.
 
-A match finder that sends a token for lane i only in a cycle where its own registered copy of
-tok_lane_ready[i] is high never sees tok_tready fall, and one slow lane never blocks the others at the port (a
-match finder with one queue for all lanes still waits behind its own head token). The following
-run shows the worst case, with lane i popping nothing (it waits for the packer) and a token sent in every
-allowed cycle.
+A match finder that sends a token for lane i only in a cycle where its own registered copy of tok_lane_ready[i] is
+high never sees tok_tready fall, and one slow lane never blocks the others at the port (a match finder with one
+queue for all lanes still waits behind its own head token, and must keep the order given in Ardara-LZE integration,
+section Match finder). The following run shows the worst case, with lane i popping nothing (it waits for the
+packer) and a token sent in every allowed cycle.
 
 .. list-table::
    :header-rows: 1

@@ -1951,11 +1951,12 @@ configurations ``lze-r19-base`` and ``lze-r19-drop`` include the locked 1.25 GHz
 Rule
 ----
 
-The match finder may keep one output queue for all lanes, send its tokens in one fixed order and hold the token
-at its head until its registered copy of tok_lane_ready for that token's lane is high. Tokens of different
-lanes then wait behind each other. A lane whose chunk has ended (bad at a violation, at an early or missing
-tok_tlast, or past tok_tlast) may therefore not keep that chunk's later tokens until the packer has sent the
-chunk: sending it needs every earlier chunk, whose tokens can be queued behind them at the match finder.
+A match finder with one output queue for all lanes, in a fixed order that Ardara-LZE integration allows (section
+Match finder), holds the token at its head until its registered copy of tok_lane_ready for that token's lane is
+high. Tokens of different lanes then wait behind each other. A lane whose chunk has ended (bad at a violation, at
+an early or missing tok_tlast, or past tok_tlast) may therefore not keep that chunk's later tokens until the packer
+has sent the chunk: sending it needs every earlier chunk, whose tokens can be queued behind them at the match
+finder.
 
 Change
 ------

@@ -85,7 +85,7 @@ picture only.
 | 1.6 | Release 1.5's design at core_clk 1.25 GHz (0.800 ns), at most 170 mW; the base's skew a listed miss (66.9 ps) | 7de5a70 | r22 | SIGNOFF PASS lze-g125-base, lze-g125-drop |
 | 1.7 | Release 1.6 with its clock tree leveled again: skew 36.0 / 34.1 ps | 7b40c9f | r25 | SIGNOFF PASS lze-g125b-base, lze-g125b-drop |
 | 1.8 | Release 1.7 with a bad chunk that no longer stalls the block, the SRAM's checks derated and scan_en timed in shift, laid out again | 4319e70 | r27 | SIGNOFF PASS lze-r18-base, lze-r18-drop |
-| 1.9 | Release 1.8 with a lane that discards its ended chunk's later tokens, so a match finder with one token queue does not stall, laid out again | the commit of this README | r29 | SIGNOFF PASS lze-r19-base, lze-r19-drop |
+| 1.9 | Release 1.8 with a lane that discards its ended chunk's later tokens, so they do not stall a match finder with one token queue, laid out again | the commit of this README | r29 | SIGNOFF PASS lze-r19-base, lze-r19-drop |
 
 Each release's section, with its figures and runs, is in the [release history](doc/history.rst); the table of
 runs is [runs/runs.rst](runs/runs.rst) and the sign-off figures of each recording and release run are in
